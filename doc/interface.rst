@@ -1,0 +1,244 @@
+.. ===========================================================================
+.. interface.rst: Nemours-BC ports, registers and transfer rules
+.. ===========================================================================
+
+===================================
+Nemours-BC interface specification
+===================================
+
+1. Ports
+========
+
+Nemours-BC has two clock domains, ``clk`` for the streams and the engine and
+``pclk`` for APB. All ports are listed in the following table. Every input is
+sampled on the rising edge of its clock, and every output comes from a
+register of its clock's domain.
+
+=====================  =====  ======  ========  ==========================================
+Port                   Dir    Width   Clock     Function
+=====================  =====  ======  ========  ==========================================
+``clk``                in     1       \-        core clock, 937.5 ps
+``rst_n``              in     1       async     core reset, active low
+``pclk``               in     1       \-        APB clock, 10 ns
+``presetn``            in     1       async     APB reset, active low
+``s_axis_tdata``       in     64      clk       sample stream data
+``s_axis_tuser``       in     17      clk       bits 15:0 read tag, bit 16 header beat
+``s_axis_tlast``       in     1       clk       last beat of a chunk
+``s_axis_tvalid``      in     1       clk       sample stream valid
+``s_axis_tready``      out    1       clk       sample stream ready
+``m_axis_tdata``       out    32      clk       base-call data
+``m_axis_tlast``       out    1       clk       last beat of a chunk
+``m_axis_tvalid``      out    1       clk       base-call valid
+``m_axis_tready``      in     1       clk       base-call ready
+``apb_psel``           in     1       pclk      APB select
+``apb_penable``        in     1       pclk      APB enable
+``apb_pwrite``         in     1       pclk      APB direction
+``apb_paddr``          in     16      pclk      APB byte address
+``apb_pwdata``         in     32      pclk      APB write data
+``apb_prdata``         out    32      pclk      APB read data
+``apb_pready``         out    1       pclk      APB ready
+``apb_pslverr``        out    1       pclk      APB error
+``scan_en``            in     1       clk/pclk  scan shift enable
+``scan_mode``          in     1       \-        scan mode, 0 in use
+``scan_in``            in     16      clk/pclk  scan chain inputs
+``scan_out``           out    16      clk/pclk  scan chain outputs
+=====================  =====  ======  ========  ==========================================
+
+``scan_en`` and ``scan_mode`` are held at 0 in use. ``scan_out`` is driven by
+the chains once they are stitched in the layout, and is 0 in the RTL.
+
+2. Sample stream
+================
+
+2.1 Chunk format
+----------------
+
+A chunk is one header beat followed by ``ceil(5T / 4)`` sample beats, with
+TLAST on its last beat. The header beat has TUSER bit 16 set. Its fields are
+listed in the following table.
+
+==============  =====================================================
+Bits            Field
+==============  =====================================================
+TDATA[15:0]     ``offset``, signed
+TDATA[31:16]    ``scale``, signed Q1.15
+TDATA[40:32]    ``T``, unsigned, timesteps in the chunk (1 to 256)
+TDATA[63:41]    ignored
+TUSER[15:0]     read tag of the chunk
+==============  =====================================================
+
+Each sample beat carries four int16 samples, sample ``4n + j`` of the chunk in
+TDATA[16j+15:16j]. Samples past ``5T - 1`` in the last beat are ignored. On a
+sample beat TUSER is ignored, bit 16 included.
+
+2.2 Framing
+-----------
+
+TLAST frames every chunk. The rules are listed in the following table.
+
+========================================  ===============================================================
+Case                                      Outcome
+========================================  ===============================================================
+TLAST on the expected last beat           normal chunk
+TLAST earlier (a short chunk)             the missing samples are taken as normalized 0
+more beats than expected before TLAST     surplus beats are accepted and dropped
+header beat with TLAST                    all ``5T`` samples are 0
+``T`` = 0 or ``T`` above 256              the chunk is dropped up to its TLAST and answered with one
+                                          error beat (section 3.2) carrying its tag
+beat without TUSER bit 16 while a         accepted and dropped
+header is expected
+========================================  ===============================================================
+
+A header is expected after reset and after each TLAST. While a header is
+expected and CTRL.ENABLE is 0 (as seen in the core), TREADY is low. Inside a
+chunk TREADY is low while the front end's window is full, which happens
+outside the front-end phase and whenever the source runs ahead of the lanes.
+A chunk is processed whole before the next header is accepted.
+
+3. Base-call stream
+===================
+
+3.1 Beats
+---------
+
+Each beat carries one base or ends a chunk. The fields of TDATA are listed in
+the following table.
+
+=============  ========================================================
+Bits           Field
+=============  ========================================================
+[15:0]         read tag of the chunk (0 in a reset marker)
+[23:16]        quality, 0 to 255 (0 in a TLAST beat)
+[26:24]        base: 1 A, 2 C, 3 G, 4 T; 0 in a TLAST beat
+[27]           0
+[28]           error: the chunk was dropped for its ``T``
+[29]           reset marker
+[31:30]        0
+=============  ========================================================
+
+3.2 Order
+---------
+
+The bases of a chunk come in time order, followed by exactly one TLAST beat
+with base 0. A chunk with no bases still sends its TLAST beat. A dropped
+chunk (``T`` out of range) sends only its TLAST beat, with the error bit set.
+Chunks come out in the order of their headers. TDATA and TLAST hold while
+TVALID is high and TREADY is low. With TREADY held low the FIFO fills and the
+engine waits at its next timestep boundary of the final layer, and no beat is
+lost.
+
+4. APB
+======
+
+4.1 Protocol
+------------
+
+The slave follows APB (AMBA 3) without PSTRB or PPROT. Register accesses
+complete in their access phase without wait states. Window accesses take
+several ``pclk`` cycles, with PREADY low, while the request crosses to ``clk``
+and back. PRDATA is 0 except on a successful read. PSLVERR is valid with
+PREADY.
+
+4.2 Address map
+---------------
+
+The address map is given in the following table. ``paddr[1:0]`` are ignored.
+
+===============  ========  ====  ===============================================
+Address          Name      Type  Function
+===============  ========  ====  ===============================================
+0x0000-0x9FFF    WINDOW    RW    memory image (section 4.4)
+0xC000           CTRL      RW    bit 0 ENABLE, reset 0; bits 31:1 read 0
+0xC004           STATUS    RO    bit 0 STOPPED, bit 1 CORE_RESET
+other            \-        \-    PSLVERR, no effect, PRDATA 0
+===============  ========  ====  ===============================================
+
+A write to STATUS ends with PSLVERR and has no effect.
+
+4.3 Status and control
+----------------------
+
+ENABLE lets the engine accept chunks. Cleared, it stops the engine at the next
+chunk boundary: the chunk in progress, its output included, completes.
+STOPPED reads 1 when the core sees ENABLE at 0 and no chunk is in progress
+(no header accepted whose chunk has not been computed in full).
+CORE_RESET reads 1 from the moment the APB side sees the core's reset flag
+until the flag is cleared (section 5.2). Both status bits take about three
+``pclk`` cycles to follow the core.
+
+4.4 Window
+----------
+
+The window holds the memory image of the specification, section 3: bank
+``paddr[15:13]`` (0 to 3 the weight banks, 4 the parameter bank), row
+``paddr[12:5]`` and 32-bit word ``paddr[4:2]`` of the 256-bit row, word 0
+holding bits 31:0. Window accesses are accepted only while the engine is
+stopped. The outcome of each access is given in the following table.
+
+===============================================  ===========================================================
+Access                                           Outcome
+===============================================  ===========================================================
+write, word 0 to 6, engine stopped               the word goes into slot ``paddr[4:2]`` of a 256-bit staging
+                                                 register; the SRAM is not written
+write, word 7, engine stopped                    slot 7 is filled, then the whole staging register is written
+                                                 to the bank and row of this access
+read, engine stopped                             PRDATA is the word from the SRAM; the staging register is not read
+any window access, engine not stopped            PSLVERR, no effect, PRDATA 0
+any window access while CORE_RESET is 1          PSLVERR, no effect, PRDATA 0
+===============================================  ===========================================================
+
+The SRAMs have no write mask, so a row is always written whole. To load a
+row, write its words 0 to 6 in any order and word 7 last. The staging
+register keeps its slots between rows and is cleared by a core reset, so a
+row written after a core reset with some of words 0 to 6 left out gets 0 in
+those words. Only a stopped engine reads the banks, so a window access never
+meets an engine access.
+
+5. Resets
+=========
+
+5.1 Both domains
+----------------
+
+Either reset may assert at any time and for any length. Each is synchronized
+in its own domain, so the logic behind a port enters reset two or three
+cycles of its clock after the reset input falls, and leaves it four cycles
+after it rises. No port completes a transfer while the logic behind it is in
+reset: TREADY, TVALID and PREADY are low during it.
+
+5.2 Core reset alone
+--------------------
+
+A core reset drops the chunk in progress and every base not yet sent, and
+clears the staging register. The weights and parameters in the SRAMs are
+kept, and so is CTRL. The outcome is listed in the following table.
+
+============================================  ==================================================================
+Case                                          Outcome
+============================================  ==================================================================
+base-call stream after the reset              one TLAST beat with the reset marker set, tag 0, before anything else
+meaning of the marker                         it ends every chunk whose header was accepted before the reset and
+                                              whose TLAST beat was not sent
+sample stream after the reset                 TREADY stays low until the marker beat is accepted, then a header is
+                                              expected (beats without TUSER bit 16 are dropped)
+window access outstanding at the reset        ends with PSLVERR, no effect, unless the core had already completed it
+window access in the first cycle after it     PSLVERR while CORE_RESET is 1; accepted normally afterwards
+register access at any time                   normal
+============================================  ==================================================================
+
+5.3 APB reset alone
+-------------------
+
+An APB reset returns CTRL to 0, which stops the engine at the next chunk
+boundary, and ends any window access without effect on the APB side. A window
+write whose request the core has already taken completes in the SRAM. No
+other write happens, and no request is seen by the core that the APB side did
+not make. The engine and the streams are not disturbed. A register access in
+the first cycle after ``presetn`` rises is served normally.
+
+6. Throughput
+=============
+
+The engine takes at most 1,000 ``clk`` cycles per output timestep on the
+sustained workload: two chunks of ``T = 24``, with weights loaded beforehand
+and neither stream stalled.
