@@ -210,7 +210,8 @@ reset: TREADY, TVALID and PREADY are low during it.
 --------------------
 
 A core reset drops the chunk in progress and every base not yet sent, and
-clears the staging register. The weights and parameters in the SRAMs are
+clears the staging register. A window write that ends with PSLVERR because of
+a core reset must therefore be repeated from word 0 of its row. The weights and parameters in the SRAMs are
 kept, and so is CTRL. The outcome is listed in the following table.
 
 ============================================  ==================================================================
@@ -221,7 +222,8 @@ meaning of the marker                         it ends every chunk whose header w
                                               whose TLAST beat was not sent
 sample stream after the reset                 TREADY stays low until the marker beat is accepted, then a header is
                                               expected (beats without TUSER bit 16 are dropped)
-window access outstanding at the reset        ends with PSLVERR, no effect, unless the core had already completed it
+window access outstanding at the reset        ends with PSLVERR; an access that the core performed before its reset
+                                              keeps its effect, any other has none
 window access in the first cycle after it     PSLVERR while CORE_RESET is 1; accepted normally afterwards
 register access at any time                   normal
 ============================================  ==================================================================

@@ -1,0 +1,21 @@
+// =============================================================================
+// nbc_sync.sv: two-flop synchronizer
+// =============================================================================
+
+module nbc_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic [WIDTH-1:0] meta;
+
+  // No reset: the chain holds nothing but its two stages
+  always_ff @(posedge clk) begin
+    meta <= d;
+    q    <= meta;
+  end
+
+endmodule
