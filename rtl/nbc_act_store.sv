@@ -185,9 +185,11 @@ module nbc_act_store (
   // the broadcast operand of the pointwise layer.
 
   always_ff @(posedge clk) begin
-    if (result_valid & result_to_vector) begin
-      for (int j = 0; j < 4; j++) begin
-        vector[{result_half, result_index, 2'(j)}] <= result_data[8*j +: 8];
+    for (int g = 0; g < 16; g++) begin
+      if (result_valid && result_to_vector && {result_half, result_index} == 4'(g)) begin
+        for (int j = 0; j < 4; j++) begin
+          vector[4*g + j] <= result_data[8*j +: 8];
+        end
       end
     end
   end
@@ -199,8 +201,12 @@ module nbc_act_store (
   always_ff @(posedge clk) begin
     if (rescale_valid) begin
       write_word <= rescale_word;
-    end else if (result_valid & result_to_word) begin
-      write_word[result_index] <= result_data;
+    end else begin
+      for (int m = 0; m < 8; m++) begin
+        if (result_valid && result_to_word && result_index == 3'(m)) begin
+          write_word[m] <= result_data;
+        end
+      end
     end
   end
 

@@ -140,8 +140,10 @@ module nbc_mac_array #(
   end
 
   always_ff @(posedge clk) begin
-    if (dot_write) begin
-      dot_results[24*dot_write_index +: 24] <= dot_acc;
+    for (int k = 0; k < 8; k++) begin
+      if (dot_write && dot_write_index == 3'(k)) begin
+        dot_results[24*k +: 24] <= dot_acc;
+      end
     end
   end
 

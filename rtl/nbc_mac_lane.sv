@@ -32,6 +32,10 @@ module nbc_mac_lane (
   logic signed [8:0]  weight;
   logic               first;
   logic signed [23:0] acc_base;
+  logic [23:0]        addend;
+  logic [12:0]        sum_low;
+  logic [11:0]        sum_high0;
+  logic [11:0]        sum_high1;
 
   // ---------------------------------------------------------------------------
   // Operand registers (AL, WL)
@@ -90,11 +94,18 @@ module nbc_mac_lane (
   // Accumulate (ACC)
   // ---------------------------------------------------------------------------
   // The loop is ACC, the bias-load select and the 24-bit adder, nothing else.
+  // The adder is split at bit 12 with both upper sums ready, so that the
+  // carry runs through 12 bits and one select rather than 24 bits.
 
   assign acc_base = first ? {{8{bias[15]}}, bias} : acc;
+  assign addend   = {{7{product[16]}}, product};
+
+  assign sum_low   = {1'b0, acc_base[11:0]} + {1'b0, addend[11:0]};
+  assign sum_high0 = acc_base[23:12] + addend[23:12];
+  assign sum_high1 = acc_base[23:12] + addend[23:12] + 12'd1;
 
   always_ff @(posedge clk) begin
-    acc <= acc_base + {{7{product[16]}}, product};
+    acc <= {sum_low[12] ? sum_high1 : sum_high0, sum_low[11:0]};
   end
 
 endmodule

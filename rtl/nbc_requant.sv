@@ -260,11 +260,11 @@ module nbc_requant (
   always_comb begin
     for (int j = 0; j < UNITS; j++) begin
       rounded[j] = 25'(quotient[j]) + 25'({1'b0, round_bit[j] & (sticky[j] | quotient[j][0])});
-      if (rounded[j] > 25'sd127) begin
+      if (rounded[j] >= 25'sd128) begin
         converted[j] = 8'h7f;
       end else if (round_desc.relu && rounded[j][24]) begin
         converted[j] = 8'h00;
-      end else if (rounded[j] < -25'sd128) begin
+      end else if (rounded[j] <= -25'sd129) begin
         converted[j] = 8'h80;
       end else begin
         converted[j] = rounded[j][7:0];
@@ -345,7 +345,7 @@ module nbc_requant (
       shifted[i]  = acc_word[24*i + 8 +: 9];
       round_up[i] = acc_word[24*i + 7] & ((acc_word[24*i +: 7] != 7'd0) | acc_word[24*i + 8]);
       residual[i] = 10'(shifted[i]) + 10'(signed'(act_word[8*i +: 8])) + 10'({1'b0, round_up[i]});
-      if (residual[i] > 10'sd127) begin
+      if (residual[i] >= 10'sd128) begin
         rescale_word[8*i +: 8] = 8'h7f;
       end else if (residual[i][9]) begin
         rescale_word[8*i +: 8] = 8'h00;

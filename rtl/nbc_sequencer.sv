@@ -456,28 +456,27 @@ module nbc_sequencer #(
       // Rescale in place: in every four cycles Z of each half is read, and X
       // of each half three cycles later, so that it meets Z * G at the
       // accumulators. Each output macro is read in one cycle of the four and
-      // written back in another.
+      // written back in another. Reads that fall outside the chunk are left
+      // in, because nothing takes their data.
       PHASE_RESCALE: begin
         ready       = 1'b1;
         group_end   = (tap[1:0] == 2'd1) & (step == count);
         t_bias      = (step == 9'd0) & (tap[1:0] == 2'd0);
         t_bias_zero = 1'b1;
+        t_read      = 1'b1;
         case (tap[1:0])
           2'd0, 2'd2: begin
             t_valid   = (step != count);
-            t_read    = (step != count);
             t_first   = 1'b1;
             t_gate    = 1'b1;
             t_rescale = (step != count);
             t_macro   = {1'b0, ~in_buffer, tap[1]};
           end
           2'd1: begin
-            t_read    = (step != 9'd0);
             t_addr    = step[7:0] - 8'd1;
             t_macro   = {1'b0, in_buffer, 1'b1};
           end
           default: begin
-            t_read    = 1'b1;
             t_macro   = {1'b0, in_buffer, 1'b0};
           end
         endcase

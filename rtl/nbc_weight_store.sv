@@ -157,8 +157,12 @@ module nbc_weight_store (
   always_ff @(posedge clk) begin
     if (rst) begin
       staging <= '0;
-    end else if (win_valid & win_write) begin
-      staging[win_word] <= win_wdata;
+    end else begin
+      for (int w = 0; w < 8; w++) begin
+        if (win_valid && win_write && win_word == 3'(w)) begin
+          staging[w] <= win_wdata;
+        end
+      end
     end
   end
 
