@@ -20,6 +20,9 @@ VIEWER       := QT_QPA_PLATFORM=offscreen openroad -exit
 #------------------------------------------------------------------------------
 SIM          := poppy sim
 SIM_ARGS     := --seed 1
+SIM_TOP      := --top
+SIM_LIBRARY  := -v
+SIM_NETLIST  := -nospecify
 
 #------------------------------------------------------------------------------
 # Equivalence
