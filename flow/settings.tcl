@@ -16,6 +16,7 @@ if {[info exists ::env(FUNC_SDC)]} {
     set func_sdc $::env(FUNC_SDC)
 }
 set thread_count 4
+set late_thread_count 8
 
 set tech_lef   $platform_dir/lef/asap7_tech_1x_201209.lef
 set cell_lefs  [list $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
@@ -32,6 +33,16 @@ foreach vt {RVT LVT SLVT} {
     }
 }
 lappend slow_libs $platform_dir/lib/NLDM/fakeram7_256x256.lib $platform_dir/lib/NLDM/fakeram7_64x256.lib
+
+# Fast corner for hold from the clock tree on; the SRAMs have one view for both
+set fast_libs {}
+foreach vt {RVT LVT SLVT} {
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+        lappend fast_libs [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_FF_nldm_*.lib*]] 0]
+    }
+}
+lappend fast_libs $platform_dir/lib/NLDM/fakeram7_256x256.lib $platform_dir/lib/NLDM/fakeram7_64x256.lib
+set rcx_rules $platform_dir/rcx_patterns.rules
 
 #------------------------------------------------------------------------------
 # Floorplan
@@ -87,6 +98,50 @@ set scan_trunk_buffer  BUFx12f_ASAP7_75t_R
 set acc_pattern        *.u_lane.acc*
 
 #------------------------------------------------------------------------------
+# Clock tree
+#------------------------------------------------------------------------------
+# LVT buffers on M5 wires give the least insertion delay, and so the least
+# skew once the delays are derated
+set clock_wire_layer   M5
+set clock_buffer       BUFx12f_ASAP7_75t_L
+set clock_root_buffer  BUFx16f_ASAP7_75t_L
+set clock_trunk_step   60.0
+set clock_max_skew     20.0
+set ram_clock_buffer   BUFx6f_ASAP7_75t_L
+set ram_clock_lead     50.0
+set gate_clock_buffer  BUFx4f_ASAP7_75t_L
+set cts_setup_margin   30.0
+set cts_hold_margin    10.0
+
+# Sinks of clk by branch, first match wins
+set clock_branches {
+    lanes    u_mac_array.*
+    mouths   u_weight_store.*
+    requant  u_requant.*
+    decoder  u_decoder.*
+    control  *
+}
+
+#------------------------------------------------------------------------------
+# Routing
+#------------------------------------------------------------------------------
+set route_layer_adjustments {M2 0.50 M3 0.35 M4-M7 0.15}
+set route_setup_margin  20.0
+set route_hold_margin   5.0
+set route_least_setup   -10.0
+set route_least_hold    -5.0
+set route_iterations    64
+set fill_cells          {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+                         FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+#------------------------------------------------------------------------------
+# ECO
+#------------------------------------------------------------------------------
+set eco_setup_margin    5.0
+set eco_hold_margin     2.0
+set eco_lane_margin     30.0
+
+#------------------------------------------------------------------------------
 # Helpers shared by the stages
 #------------------------------------------------------------------------------
 proc read_views {} {
@@ -111,6 +166,39 @@ proc read_stage {stage} {
     set_routing_layers -signal $signal_layers -clock $clock_layers
 }
 
+# Slow and fast corners in one session, slow first so that its units hold
+proc read_corner_views {} {
+    global tech_lef cell_lefs macro_lefs slow_libs fast_libs late_thread_count
+    set_thread_count $late_thread_count
+    define_corners slow fast
+    read_lef $tech_lef
+    foreach lef [concat $cell_lefs $macro_lefs] {
+        read_lef $lef
+    }
+    foreach lib $slow_libs {
+        read_liberty -corner slow $lib
+    }
+    foreach lib $fast_libs {
+        read_liberty -corner fast $lib
+    }
+}
+
+# A stage behind the clock tree. The SDC is read once the wires are estimated,
+# so that its port budgets count from the tree's mean arrival.
+proc read_clocked_stage {stage} {
+    global result_dir func_sdc platform_dir signal_layers clock_layers clock_wire_layer
+    read_corner_views
+    read_db $result_dir/$stage.odb
+    source $platform_dir/setRC.tcl
+    set_wire_rc -clock -layer $clock_wire_layer
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    estimate_parasitics -placement
+    set ::clock_tree_built 1
+    read_sdc $func_sdc
+    set_propagated_clock [all_clocks]
+    set_dont_use $::dont_use_cells
+}
+
 proc write_stage {stage} {
     global result_dir
     write_db $result_dir/$stage.odb
@@ -120,4 +208,31 @@ proc write_stage {stage} {
     report_design_area > $report
     report_worst_slack -max >> $report
     report_tns >> $report
+}
+
+# Worst paths by class, into STAGE_paths.rpt
+proc report_stage_paths {stage} {
+    global result_dir acc_pattern
+    set report $result_dir/${stage}_paths.rpt
+    set macros [get_cells -filter "ref_name =~ fakeram7_*" *]
+    set classes [list "accumulate loop" [list -from [get_cells $acc_pattern] -to [get_cells $acc_pattern]] \
+                      "SRAM reads"      [list -from $macros] \
+                      "SRAM inputs"     [list -to $macros] \
+                      "inputs"          [list -from [all_inputs]] \
+                      "outputs"         [list -to [all_outputs]] \
+                      "worst"           {}]
+    close [open $report w]
+    report_tns >> $report
+    report_wns >> $report
+    report_worst_slack -min >> $report
+    foreach {title options} $classes {
+        set channel [open $report a]
+        puts $channel "\n=== $title"
+        close $channel
+        report_checks -path_delay max -group_path_count 1 -fields {fanout capacitance slew} -digits 1 {*}$options >> $report
+    }
+    set channel [open $report a]
+    puts $channel "\n=== hold"
+    close $channel
+    report_checks -path_delay min -group_path_count 3 -format end >> $report
 }

@@ -1,0 +1,81 @@
+#==============================================================================
+# lane_slack.tcl: accumulate-loop setup slack of each lane
+#==============================================================================
+# DB names the routed layout and CORNER the corner (slow or fast), loaded
+# alone. SPEF gives the parasitics, else they are extracted from DB.
+# LANE_SLACK_LEAST (ps) replaces the bar of 25 ps.
+source flow/settings.tcl
+
+set corner $::env(CORNER)
+set least  25.0
+if {[info exists ::env(LANE_SLACK_LEAST)]} {
+    set least $::env(LANE_SLACK_LEAST)
+}
+set lane_count 32
+set acc_width  24
+
+set_thread_count $late_thread_count
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+}
+foreach lib [expr {$corner eq "fast" ? $fast_libs : $slow_libs}] {
+    read_liberty $lib
+}
+read_db $::env(DB)
+if {[info exists ::env(SPEF)]} {
+    read_spef $::env(SPEF)
+} else {
+    extract_parasitics -ext_model_file $rcx_rules -for_timing
+}
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+
+#------------------------------------------------------------------------------
+# Accumulator registers by lane
+#------------------------------------------------------------------------------
+set registers {}
+foreach cell [get_cells $acc_pattern] {
+    if {[regexp {g_lane\[(\d+)\]\.u_lane\.acc\[\d+\]} [get_full_name $cell] -> lane]} {
+        dict lappend registers $lane $cell
+    }
+}
+
+#------------------------------------------------------------------------------
+# Loop slack from ACC through the bias select and the adder back to ACC
+#------------------------------------------------------------------------------
+set faults {}
+puts [format "%-6s %8s %10s  %s" lane "acc regs" "slack ps" "worst end"]
+for {set lane 0} {$lane < $lane_count} {incr lane} {
+    if {![dict exists $registers $lane]} {
+        puts [format "lane %2d %8d %10s" $lane 0 missing]
+        lappend faults "lane $lane has no accumulator"
+        continue
+    }
+    set cells [dict get $registers $lane]
+    set path [find_timing_paths -path_delay max -from $cells -to $cells]
+    if {![llength $path]} {
+        puts [format "lane %2d %8d %10s" $lane [llength $cells] missing]
+        lappend faults "lane $lane has no accumulate path"
+        continue
+    }
+    set slack [get_property $path slack]
+    set end   [get_full_name [get_property [get_property $path endpoint] instance]]
+    puts [format "lane %2d %8d %10.1f  %s" $lane [llength $cells] $slack $end]
+    if {[llength $cells] != $acc_width} {
+        lappend faults "lane $lane has [llength $cells] accumulator bits"
+    }
+    if {$slack < $least} {
+        lappend faults [format "lane %d has %.1f ps" $lane $slack]
+    }
+}
+if {[dict size $registers] != $lane_count} {
+    lappend faults "[dict size $registers] lanes found"
+}
+
+if {[llength $faults]} {
+    puts "lane_slack: FAIL at $corner, under $least ps or missing: [join $faults {; }]"
+    exit 1
+}
+puts "lane_slack: PASS at $corner, every lane at $least ps or more"
