@@ -2,7 +2,7 @@
 # nemours_bc.toml: sign-off configuration of the block
 # ===========================================================================
 
-include = "signoff/nemours_bc.limits.toml"
+include = ["signoff/nemours_bc.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 3
 
@@ -45,3 +45,10 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched by the layout scripts"
+
+# ---------------------------------------------------------------------------
+# Power
+# ---------------------------------------------------------------------------
+# The workload run loads the image at the real APB period for this check
+[power]
+workload = "+test=workload"
