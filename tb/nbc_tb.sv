@@ -16,6 +16,8 @@ module nbc_tb;
   localparam int          WATCHDOG_CYCLES = 600000;
   localparam int          APB_TIMEOUT     = 4000;
   localparam int          MARKER_TIMEOUT  = 20000;
+  localparam int          DRIP_CYCLES     = 200;
+  localparam int          T2_HOLD_CYCLES  = 6000;
   localparam real         APB_DRIVE_NS    = 0.1;
   localparam logic [15:0] CTRL_ADDR       = 16'hC000;
   localparam logic [15:0] STATUS_ADDR     = 16'hC004;
@@ -251,8 +253,23 @@ module nbc_tb;
   int core_high_edges = 0;
   int core_last_low   = 0;
 
+  // The logic behind a port enters reset two or three clk edges after rst_n
+  // falls and leaves it on the fourth edge after rst_n rises. An output comes
+  // from a register, so it first changes on the fifth edge and the monitors,
+  // which sample before the edge acts, see it from the sixth.
   function automatic bit core_surely_in_reset();
-    return (!rst_n && core_low_edges >= 6) || (rst_n && core_high_edges <= 3 && core_last_low >= 6);
+    return (!rst_n && core_low_edges >= 6) || (rst_n && core_high_edges <= 5 && core_last_low >= 3);
+  endfunction
+
+  // Up to the second edge after rst_n falls the outputs still come from
+  // working logic and keep the stream rules.
+  function automatic bit core_surely_working();
+    return (rst_n && core_high_edges > 6) || (!rst_n && core_low_edges <= 2);
+  endfunction
+
+  function automatic string core_reset_edge();
+    return rst_n ? $sformatf("clk edge %0d after rst_n rose", core_high_edges)
+                 : $sformatf("clk edge %0d after rst_n fell", core_low_edges);
   endfunction
 
   function automatic void take_output(input output_beat_t beat);
@@ -287,10 +304,10 @@ module nbc_tb;
 
     if (core_checks_on) begin
       if (core_surely_in_reset() && m_axis_tvalid)
-        fail("m_axis TVALID high while the core is in reset");
-      if (rst_n && core_high_edges > 6 && m_prev_valid && !m_prev_ready) begin
+        fail($sformatf("m_axis TVALID high while the core is in reset (%s)", core_reset_edge()));
+      if (core_surely_working() && m_prev_valid && !m_prev_ready) begin
         if (!m_axis_tvalid)
-          fail($sformatf("m_axis TVALID dropped without a transfer (beat %0d)", beats_checked));
+          fail($sformatf("m_axis TVALID dropped without a transfer (beat %0d, %s)", beats_checked, core_reset_edge()));
         else if ({m_axis_tlast, m_axis_tdata} !== m_prev_beat)
           fail($sformatf("m_axis beat changed while stalled: was tlast=%0d tdata=0x%08h, now tlast=%0d tdata=0x%08h",
                          m_prev_beat[32], m_prev_beat[31:0], m_axis_tlast, m_axis_tdata));
@@ -332,7 +349,7 @@ module nbc_tb;
 
     if (core_checks_on) begin
       if (core_surely_in_reset() && s_axis_tready)
-        fail("s_axis TREADY high while the core is in reset");
+        fail($sformatf("s_axis TREADY high while the core is in reset (%s)", core_reset_edge()));
       if (marker_owed && s_axis_tready && (rst_n || core_low_edges >= 5))
         fail("s_axis TREADY high before the reset marker was accepted");
       if (!source_in_chunk && enable_low_settled() && rst_n && core_high_edges > 6 && s_axis_tready)
@@ -422,6 +439,39 @@ module nbc_tb;
     end
     if (apb_checks_on && apb_low_edges >= 5 && apb_pready)
       fail("PREADY high while the APB side is in reset");
+  end
+
+  // Bus monitor: PREADY ends the access phase it comes in and is low at any
+  // other time, so each transfer sees exactly one. A window access never
+  // completes in its setup phase, and one that succeeds waits at least while
+  // the core's acknowledge crosses back through two pclk flops.
+  int          bus_waits   = 0;
+  logic [15:0] bus_address = '0;
+  bit          bus_write   = 1'b0;
+
+  always @(posedge pclk) begin
+    if (!presetn) begin
+      bus_waits = 0;
+    end else if (apb_checks_on) begin
+      if (apb_pready && !(apb_psel && apb_penable))
+        fail($sformatf("PREADY high outside an access phase (PSEL=%0d PENABLE=%0d PADDR=0x%04h)",
+                       apb_psel, apb_penable, apb_paddr));
+      if (apb_psel && !apb_penable) begin
+        bus_waits   = 0;
+        bus_address = apb_paddr;
+        bus_write   = apb_pwrite;
+      end
+      if (apb_psel && apb_penable) begin
+        if (!apb_pready) begin
+          bus_waits++;
+        end else begin
+          if (bus_address < 16'hA000 && bus_waits < (apb_pslverr ? 1 : 2))
+            fail($sformatf("window %s at 0x%04h completed with PSLVERR=%0d after %0d wait states",
+                           bus_write ? "write" : "read", bus_address, apb_pslverr, bus_waits));
+          bus_waits = 0;
+        end
+      end
+    end
   end
 
   // The master samples on the pclk edge and drives 0.1 ns after it, from
@@ -515,6 +565,14 @@ module nbc_tb;
       fail($sformatf("APB read at 0x%04h: expected PSLVERR=%0d, seen %0d", address, expect_error, error));
     if (error && data !== 32'h0)
       fail($sformatf("APB read at 0x%04h ended with PSLVERR and PRDATA 0x%08h, expected 0", address, data));
+  endtask
+
+  // Idle cycles before the next transfer; with none it follows at once
+  task automatic apb_idle(input int cycles);
+    if (cycles > 0) begin
+      repeat (cycles - 1) @(posedge pclk);
+      apb_free = -1.0;
+    end
   endtask
 
   // =========================================================================
@@ -803,9 +861,32 @@ module nbc_tb;
     finish_run();
   endtask
 
+  // A chunk with T out of range: dropped up to its TLAST, surplus beats with
+  // any TUSER included, and answered by one error beat carrying its tag
+  task automatic send_bad_chunk(input logic [15:0] tag, input int t, input int samples);
+    source_queue.push_back({2'b00, samples == 0, 1'b1, tag, 23'(next_random(test_rng)), 9'(t), next_random(test_rng)});
+    for (int i = 1; i <= samples; i++)
+      source_queue.push_back({2'b00, i == samples, 17'(next_random(test_rng)), next_random(test_rng), next_random(test_rng)});
+    expect_queue.push_back({1'b1, 32'h1000_0000 | 32'(tag)});
+  endtask
+
+  // One beat at a time, each followed by a pause in which the engine can
+  // fill the freed entry again
+  task automatic drip(input int beats);
+    for (int i = 0; i < beats; i++) begin
+      sink_allowance = 1;
+      while (sink_allowance != 0) @(posedge clk);
+      wait_clk(DRIP_CYCLES);
+    end
+  endtask
+
   // m_axis stays low until both workload chunks are computed, so the FIFO
-  // fills and the engine waits in its final layer; then it opens in short
-  // bursts between long stretches, while the sample stream starves at times.
+  // fills and the engine waits in the second chunk's final layer. Single
+  // beats then let that chunk end and two dropped chunks send their error
+  // beats, each time into a full FIFO. The T = 2 chunk is computed with
+  // m_axis low again, ends into a full FIFO beat by beat, and is followed by
+  // a third dropped chunk. Then m_axis opens in short bursts between long
+  // stretches.
   task automatic run_backpressure();
     source_gap_percent   = 10;
     source_starve_permil = 50;
@@ -818,11 +899,31 @@ module nbc_tb;
     sink_allowance = 0;
     read_case("workload");
     send_case();
+    send_bad_chunk(16'hB0A1, 0, 2);
+    send_bad_chunk(16'hB0A2, 300, 0);
     read_case("t2");
     send_case();
-    while (headers_accepted < 2 || source_queue.size() > case_beats.size()) @(posedge clk);
+    send_bad_chunk(16'hB0A3, 511, 1);
+
+    // workload computed, FIFO full
+    wait_headers(2);
+    while (source_in_chunk) @(posedge clk);
+    source_starve_permil = 0;
     wait_clk(24000 + 6000);
     if (!m_axis_tvalid || beats_checked != 0) fail("the output is not waiting on m_axis");
+
+    // second chunk's end and two error beats, beat by beat
+    while (headers_accepted < 5) begin
+      if (beats_checked > 12) fail("the T = 2 chunk was not taken after the dropped chunks");
+      drip(1);
+    end
+    $display("%s: T = 2 chunk taken after %0d single beats", run_name, beats_checked);
+
+    // T = 2 chunk computed, then its end and a third error beat one at a time
+    wait_clk(T2_HOLD_CYCLES);
+    if (!m_axis_tvalid) fail("the output is not waiting on m_axis after the T = 2 chunk");
+    drip(8);
+
     sink_low_min  = 1500;
     sink_low_max  = 5000;
     sink_high_min = 1;
@@ -905,6 +1006,12 @@ module nbc_tb;
     // an access whose setup phase is the first pclk cycle after the reset
     apb_free = $realtime;
     window_reject(1'b0, window_address(1, 17, 4), 32'h0);
+
+    // ENABLE kept at 1 and no chunk in progress: not stopped, window refused
+    wait_status(CORE_RESET, 32'h0, 20, "CORE_RESET=0 after the core reset");
+    window_reject(1'b1, window_address(3, 255, 7), 32'hFEED_0007);
+    window_reject(1'b0, window_address(0, 5, 3), 32'h0);
+    wait_status(STOPPED, 32'h0, 3, "STOPPED=0 after the core reset with ENABLE at 1");
 
     // the marker waits for m_axis, and the sample stream waits for the marker
     source_queue.push_back(junk_beat(1'b0));
@@ -1042,6 +1149,7 @@ module nbc_tb;
     logic [31:0] data;
     logic [31:0] status;
     int          order [7] = '{4, 1, 6, 0, 5, 2, 3};
+    int          row;
 
     start_run();
 
@@ -1078,6 +1186,28 @@ module nbc_tb;
     row_check(4, 134);
     window_check(window_address(2, 77, 5) | 16'h3);
 
+    // window accesses between register accesses, back to back and with one
+    // to three idle cycles between transfers
+    for (int gap = 0; gap < 4; gap++) begin
+      row = 160 + gap;
+      for (int w = 0; w < 8; w++) begin
+        window_write(window_address(4, row, w), pattern(6 + gap, w));
+        apb_idle(gap);
+        if (w % 2) begin
+          reg_read(STATUS_ADDR, status);
+          if (status !== STOPPED) fail($sformatf("STATUS reads 0x%08h between window accesses", status));
+        end else begin
+          reg_write(CTRL_ADDR, 32'h0);
+        end
+        apb_idle(gap);
+        window_check(window_address(0, 1, w));
+        apb_idle(gap);
+      end
+      row_check(4, row);
+      apb_idle(gap);
+      check_ctrl(32'h0);
+    end
+
     // unmapped addresses: error, PRDATA 0, no effect on CTRL, staging or rows
     foreach (unmapped[i]) begin
       apb_read(unmapped[i], 1'b1, data);
@@ -1100,6 +1230,17 @@ module nbc_tb;
       row_check(b, 0);
       row_check(b, 255);
     end
+
+    // With ENABLE at 1 the engine is not stopped, so window accesses are
+    // refused from the end of the CTRL write on, before STATUS can follow.
+    set_enable(1'b1);
+    window_reject(1'b1, window_address(3, 254, 7), 32'hBAD0_0107);
+    window_reject(1'b1, window_address(3, 254, 5), 32'hBAD0_0105);
+    window_reject(1'b0, window_address(3, 254, 2), 32'h0);
+    wait_status(STOPPED, 32'h0, 3, "STOPPED=0 with ENABLE set and no chunk");
+    set_enable(1'b0);
+    wait_stopped(3);
+    row_check(3, 254);
 
     // window refused with the engine enabled, idle and then busy
     window_write(window_address(4, 150, 0), pattern(5, 0));
