@@ -13,6 +13,7 @@ SYNTH_SCRIPT := tools/synth.tcl
 #------------------------------------------------------------------------------
 PNR          := laypnr
 PNR_ARGS     := -exit
+export PNR_CTS_OPTIONS := tools/cts_options.tcl
 VIEWER       := QT_QPA_PLATFORM=offscreen openroad -exit
 
 #------------------------------------------------------------------------------
