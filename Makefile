@@ -78,7 +78,7 @@ $(BUILD)/7_dplace.md5: $(BUILD)/6_stitch.odb flow/detail_place.tcl $(SETTINGS) $
 $(BUILD)/7_dplace.odb: $(BUILD)/7_dplace.md5
 	$(call run,$(PNR) $(PNR_ARGS) flow/detail_place.tcl,7_dplace)
 
-$(BUILD)/8_cts.md5: $(BUILD)/7_dplace.odb flow/cts.tcl $(SETTINGS) $(FUNC_SDC) FORCE
+$(BUILD)/8_cts.md5: $(BUILD)/7_dplace.odb flow/cts.tcl $(PNR_CTS_OPTIONS) $(SETTINGS) $(FUNC_SDC) FORCE
 	$(call stamp,$(PNR) $(PNR_ARGS))
 $(BUILD)/8_cts.odb: $(BUILD)/8_cts.md5
 	$(call run,$(PNR) $(PNR_ARGS) flow/cts.tcl,8_cts)
@@ -297,7 +297,12 @@ ci:
 #------------------------------------------------------------------------------
 # Sign-off: the whole layout, the views, the command and the project checks
 #------------------------------------------------------------------------------
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures
+SIGNOFF_ARGS ?=
+
 signoff: final views
-	$(SIGNOFF) run signoff/nemours_bc.toml -j $(SIGNOFF_J)
-	$(MAKE) --no-print-directory check-lanes check-clocks scan-sim xcheck check-floorplan
-	$(MAKE) --no-print-directory check-depth DEPTH_NETLIST=$(BUILD)/final.v
+	@status=0; \
+	$(SIGNOFF) run signoff/nemours_bc.toml -j $(SIGNOFF_J) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory check-lanes check-clocks scan-sim xcheck check-floorplan || status=1; \
+	$(MAKE) --no-print-directory check-depth DEPTH_NETLIST=$(BUILD)/final.v || status=1; \
+	exit $$status

@@ -137,7 +137,12 @@ for {set step 0} {$step < $steps} {incr step} {
     [$block findNet clk_trunk_net_$step] setDoNotTouch 1
 }
 
-clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_root_buffer -max_skew $clock_max_skew -no_gate_clones
+# The tool layer may add options of its own builder, such as a skew bound
+set tree_options {}
+if {[info exists ::env(PNR_CTS_OPTIONS)]} {
+    source $::env(PNR_CTS_OPTIONS)
+}
+clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_root_buffer {*}$tree_options
 
 proc driver_of {net} {
     foreach iterm [$net getITerms] {

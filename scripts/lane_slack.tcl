@@ -24,10 +24,13 @@ foreach lib [expr {$corner eq "fast" ? $fast_libs : $slow_libs}] {
 }
 read_db $::env(DB)
 if {[info exists ::env(SPEF)]} {
-    read_spef $::env(SPEF)
+    set spef $::env(SPEF)
 } else {
-    extract_parasitics -ext_model_file $rcx_rules -for_timing
+    set spef [file rootname $::env(DB)]_lanes.spef
+    extract_parasitics -ext_model_file $rcx_rules
+    write_spef $spef
 }
+read_spef $spef
 set ::clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
