@@ -274,7 +274,8 @@ scan-sim: $(BUILD)/final.odb
 DEPTH_NETLIST ?= $(BUILD)/1_synth.v
 
 check-depth: $(DEPTH_NETLIST)
-	@python3 scripts/pipeline_depth.py $(DEPTH_NETLIST) | tail -1
+	@python3 scripts/pipeline_depth.py $(DEPTH_NETLIST) > build/pipeline_depth.log 2>&1 || { tail -3 build/pipeline_depth.log; exit 1; }
+	@tail -1 build/pipeline_depth.log
 	@! python3 scripts/pipeline_depth.py --most 4 $(DEPTH_NETLIST) > build/pipeline_depth_fault.log 2>&1
 	@tail -1 build/pipeline_depth_fault.log
 	@echo "check-depth: the check failed on a bar of 4 stages"

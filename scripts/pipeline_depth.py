@@ -19,7 +19,7 @@ BANKS = ("u_wbank0", "u_wbank1", "u_wbank2", "u_wbank3")
 
 
 def is_register(cell):
-    return re.match(r"(S?DFF|ASYNC_DFF|DHL|DLL)", cell) is not None
+    return re.match(r"(SDF|DFF|ASYNC_DFF|DHL|DLL)", cell) is not None
 
 
 def is_macro(cell):
