@@ -82,7 +82,7 @@ Case                                      Outcome
 TLAST on the expected last beat           normal chunk
 TLAST earlier (a short chunk)             the missing samples are taken as normalized 0
 more beats than expected before TLAST     surplus beats are accepted and dropped
-header beat with TLAST                    all ``5T`` samples are 0
+header beat with TLAST                    all ``5T`` samples are taken as normalized 0
 ``T`` = 0 or ``T`` above 256              the chunk is dropped up to its TLAST and answered with one
                                           error beat (section 3.2) carrying its tag
 beat without TUSER bit 16 while a         accepted and dropped

@@ -392,6 +392,12 @@ describes the L with an OVERLAP shape. The first estimate is 330 by 260 um
 (notch 148.5 by 130 um, L area 66,500 um2), which gives 53% utilization for
 26,693 um2 of macros and about 8,600 um2 of synthesized cells.
 
+The first synthesis gave 41,179 cells in about 7,300 um2, below the planned
+8,600 um2, and the outline sized for 53% over the L came out at 321.84 by
+253.8 um, with the notch corner at (177.0, 126.9) um and an L area of
+62,358 um2. The chunk-buffer row then sets the width of the west leg, so the
+blocked strip beside the notch is 2.9 um wide instead of 8.5 um.
+
 The five south-leg banks stand in a row along the south edge from the east
 corner westward, in pairs that face each other across 20 um pin channels,
 in orientations MY and R0 only so that the M4 pins stay horizontal. The chunk
@@ -402,6 +408,13 @@ buffer beside the lanes. The front end lies at the notch's vertical edge,
 with the sample pins on it. The decoder lies in the south-west corner under
 its pins on the south edge. APB, the clocks, the resets and the scan pins
 enter on the west edge, ``clk`` at the height of the joint.
+
+The clock tree runs as a trunk of four repeaters from the ``clk`` pin on the
+west edge to the joint, and from there in balanced branches to the lanes, the
+channel-mouth registers, the requantizer and the decoder. Its wires are
+estimated on M5. The SRAM clock pins are hung on the register tree so that
+each macro is clocked about 50 ps before the registers, which covers its
+hold time. ``pclk`` has a small tree of its own.
 
 The grid uses M1 and M2 rails, M5 and M6 straps, and M7 straps, which are the
 block's supply pins. M8 and M9 belong to the chip. Static IR drop is analyzed

@@ -1,0 +1,39 @@
+.. ===========================================================================
+.. runs.rst: table of layout and sign-off runs
+.. ===========================================================================
+
+===============
+Nemours-BC runs
+===============
+
+1. Table of runs
+================
+
+Each run of the flow that decided something is listed in the following
+table, with the commit it ran on. WNS and hold are the worst setup slack at
+SS and the worst hold slack at FF, in ps. Overflow is that of global
+routing, DRC the router's and the deck's count, and area the standard-cell
+area without fill, taps or macros.
+
+==============  =======  ===================  ========  =====  =======  ========  =========  ==========
+Run             Commit   Stage reached        WNS ps    TNS    Hold ps  Overflow  DRC        Area um2
+==============  =======  ===================  ========  =====  =======  ========  =========  ==========
+place-1         2c4facc  detailed placement   +19.6     0      \-       \-        \-         6,325
+route-1         22e50cd  GDS, layout groups   +29.5     0      +8.5     0         0          8,031
+release-1       db862d5  whole sign-off       +55.0     0      +7.2     0         0          7,977
+==============  =======  ===================  ========  =====  =======  ========  =========  ==========
+
+place-1 ran on the RTL before commit fcb561d; its WNS comes from the flow's
+own analysis with ideal clocks, and its area is that of synthesis. The
+others are the sign-off command's figures. release-1 is ``make signoff`` on a
+clean checkout; it failed ``structure``, ``crossings`` and ``record`` only.
+
+2. Records
+==========
+
+The runs that changed the plan or the flow have a record of their own:
+
+- ``mutants_reader.rst``: the mutant check failing with no mutant on, and
+  the RTL coding form that caused it.
+- ``first_layout.rst``: the first layout through placement and the first
+  routed layout with its sign-off groups.
