@@ -85,3 +85,9 @@ min = 26693.0
 [[goal]]
 figure = "bench_cycles_per_timestep"
 max = 1000
+
+# Outline at the 53% starting utilization over the L, fixed at RTL freeze:
+# a bounding box of 321.84 x 253.8 um with a 144.84 x 126.9 um notch
+[[goal]]
+figure = "die_area_um2"
+max = 81700
