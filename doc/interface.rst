@@ -228,7 +228,35 @@ window access in the first cycle after it     PSLVERR while CORE_RESET is 1; acc
 register access at any time                   normal
 ============================================  ==================================================================
 
-5.3 APB reset alone
+5.3 Short core reset pulses
+---------------------------
+
+A pulse on ``rst_n`` is counted by the rising edges of ``clk`` at which
+``rst_n`` is low. Its fall sets the synchronizer at once, so a pulse with no
+such edge still resets the core, and ``rst_n`` must only stay low for at least
+100 ps (the minimum pulse width of the synchronizer's flops is 60 to 81 ps
+in the slow corner's Liberty, for input slews up to 80 ps). A pulse with
+n such edges keeps the core logic in reset on n + 2 edges, from the third
+edge after the fall. Every pulse has the outcome of section 5.2 with no
+exception. The following table gives the outcome of the shortest pulses.
+
+============================  ===================  ===================================================
+Pulse                         Edges in reset       Outcome
+============================  ===================  ===================================================
+no edge (under one cycle)     2                    as any core reset
+one cycle (one edge)          3                    as any core reset
+two cycles (two edges)        4                    as any core reset
+============================  ===================  ===================================================
+
+For each of them the output FIFO is emptied and its bases are dropped, the
+next beat of the base-call stream is the reset marker, and ``s_axis_tready``
+is low from the first edge in reset until the marker beat is accepted. Beats
+taken between the fall of ``rst_n`` and the first edge in reset belong to the
+dropped chunk. A beat offered on the sample stream in the first cycle after
+the logic leaves reset is held off while the marker is pending, and is then
+handled as after any reset (a beat without TUSER bit 16 is dropped).
+
+5.4 APB reset alone
 -------------------
 
 An APB reset returns CTRL to 0, which stops the engine at the next chunk
