@@ -369,7 +369,17 @@ module nbc_frontend (
                                        win_next |-> win_valid);
   a_beat_into_empty:  assert property (@(posedge clk) disable iff (rst !== 1'b0)
                                        take_samples |-> beat_count == 3'd0);
-  a_reserved_bound:   assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  // The bound holds from the first reset on: a random start state can
+  // begin with more bytes reserved than the stage holds.
+  logic checks_on;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  a_reserved_bound:   assert property (@(posedge clk) disable iff (rst !== 1'b0 || checks_on !== 1'b1)
                                        reserved <= 3'(STAGE_BYTES));
 
 endmodule
