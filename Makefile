@@ -16,7 +16,7 @@ CHECK_STAGE ?= 7_dplace
 
 export RESULT_DIR := $(BUILD)
 
-.PHONY: all synth floorplan pdn scan_swap gplace stitch place cts route eco final views equiv check-floorplan check-scripts check-gplace check-lanes check-clocks power-sources image clean-flow FORCE
+.PHONY: all synth floorplan pdn scan_swap gplace stitch place cts route eco final views equiv check-floorplan check-scripts check-gplace check-lanes check-clocks path-report power-sources image clean-flow FORCE
 
 all: place
 
@@ -195,6 +195,32 @@ check-lanes: $(BUILD)/final.odb
 	@! CORNER=slow LANE_SLACK_LEAST=400 $(LANE_RUN) > $(BUILD)/lane_slack_fault.log 2>&1
 	@grep '^lane_slack' $(BUILD)/lane_slack_fault.log
 	@echo "check-lanes: the check failed on a bar of 400 ps"
+
+# Timing excerpts of the run record, each mode and corner in a session of its
+# own. A part without its closing line stops the target, and the last run
+# shows that the cell count stops on a cell of no kind.
+PATH_REPORTS := build/path_report
+TIMING_PARTS := setup_func setup_shift hold_func hold_shift
+PATH_RUN      = DB=$(BUILD)/final.odb SPEF=$(BUILD)/final.spef $(PNR) $(PNR_ARGS) scripts/path_report.tcl
+CELL_RUN      = SECTION=cells SYNTH_NETLIST=$(BUILD)/1_synth.v $(PNR) $(PNR_ARGS) scripts/path_report.tcl
+
+path-report: $(BUILD)/final.odb
+	@mkdir -p $(PATH_REPORTS)
+	@for part in $(TIMING_PARTS); do \
+	  SECTION=$${part%_*} MODE=$${part#*_} OUT=$(PATH_REPORTS)/$$part.txt $(PATH_RUN) > $(PATH_REPORTS)/$$part.log 2>&1 \
+	    || { tail -5 $(PATH_REPORTS)/$$part.log; exit 1; }; \
+	done
+	@FINAL_NETLIST=$(BUILD)/final.v OUT=$(PATH_REPORTS)/cells.txt $(CELL_RUN) > $(PATH_REPORTS)/cells.log 2>&1 \
+	  || { grep '^ \|^path_report' $(PATH_REPORTS)/cells.log; exit 1; }
+	@for part in $(TIMING_PARTS) cells; do \
+	  tail -1 $(PATH_REPORTS)/$$part.txt | grep -q '^path_report: .* PASS' || { echo "path-report: $$part has no closing line" >&2; exit 1; }; \
+	  grep -v '^path_report' $(PATH_REPORTS)/$$part.txt; echo; \
+	done > $(PATH_REPORTS)/path_report.txt
+	@cat $(PATH_REPORTS)/path_report.txt
+	@sed 's/^endmodule/ BUFx2_ASAP7_75t_R stray_0 (.A(clk));\nendmodule/' $(BUILD)/final.v > $(PATH_REPORTS)/stray_cell.v
+	@! FINAL_NETLIST=$(PATH_REPORTS)/stray_cell.v OUT=$(PATH_REPORTS)/cells_fault.txt $(CELL_RUN) > $(PATH_REPORTS)/cells_fault.log 2>&1
+	@grep 'of no kind\|^path_report' $(PATH_REPORTS)/cells_fault.txt
+	@echo "path-report: the cell count failed on a netlist with a cell of no kind"
 
 # Feed points of the IR-drop check, where the chip's M8 straps cross the M7 straps
 $(BUILD)/power_sources.toml: $(BUILD)/final.odb scripts/power_sources.tcl
