@@ -330,6 +330,6 @@ SIGNOFF_ARGS ?=
 signoff: final views
 	@status=0; \
 	$(SIGNOFF) run signoff/nemours_bc.toml -j $(SIGNOFF_J) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory check-lanes check-clocks scan-sim xcheck check-floorplan || status=1; \
+	$(MAKE) --no-print-directory check-lanes check-clocks path-report scan-sim xcheck check-floorplan || status=1; \
 	$(MAKE) --no-print-directory check-depth DEPTH_NETLIST=$(BUILD)/final.v || status=1; \
 	exit $$status
