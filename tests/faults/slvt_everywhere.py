@@ -1,4 +1,3 @@
-# deliberate test bug: every RVT cell of the placed DEF becomes its SLVT twin.
 # ==============================================================================
 # slvt_everywhere.py: planted fault for vt_share.py
 # ==============================================================================
