@@ -106,8 +106,10 @@ proc trim_rows {x_limit y_low} {
     }
 }
 
-# The row under the notch goes too, so that its top rail stays clear of the notch
-trim_rows $notch_x [expr {$notch_y - $row_height}]
+# The row under the notch goes too, so that its top rail stays clear of the
+# notch. Rows beside the notch end one site short of it, because a rail that
+# ends on the notch's corner breaks the M2 end-of-line keep-out (31 nm).
+trim_rows [expr {$notch_x - $site_width}] [expr {$notch_y - $row_height}]
 odb::dbBlockage_create $block [to_dbu $notch_x] [to_dbu $notch_y] [to_dbu $die_w] [to_dbu $die_h]
 foreach layer [$tech getLayers] {
     if {[$layer getType] ne "ROUTING"} continue
