@@ -36,7 +36,7 @@ proc limit_violations {} {
 
 proc lane_slack {} {
     global acc_pattern
-    set path [find_timing_paths -path_delay max -from [get_cells $acc_pattern] -to [get_cells $acc_pattern]]
+    set path [find_timing_paths -path_delay max -to [get_cells $acc_pattern]]
     return [get_property $path slack]
 }
 
@@ -78,7 +78,7 @@ if {$needed} {
         repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
     }
     if {$lane_least < $eco_lane_margin} {
-        set lanes [find_timing_paths -path_delay max -from [get_cells $acc_pattern] -to [get_cells $acc_pattern] \
+        set lanes [find_timing_paths -path_delay max -to [get_cells $acc_pattern] \
                        -group_path_count 1000 -endpoint_path_count 1 -slack_max $eco_lane_margin]
         puts "eco: [llength $lanes] accumulate-loop ends under $eco_lane_margin ps"
         repair_timing -setup -setup_margin $eco_lane_margin -skip_pin_swap
@@ -148,6 +148,17 @@ if {$needed} {
 write_db $result_dir/final.odb
 write_def $result_dir/final.def
 write_verilog $result_dir/final.v
+
+# The router's own check lists also the markers that routing leaves
+# uncounted (at cells, fill and blockages), which a top's router would see
+drt::check_drc -output_file $result_dir/final_drc.rpt
+set channel [open $result_dir/final_drc.rpt]
+set markers [regexp -all -line {^violation type:} [read $channel]]
+close $channel
+puts "eco: router check, $markers markers"
+if {$markers > 0} {
+    error "eco: the router's check lists $markers markers in $result_dir/final_drc.rpt"
+}
 
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $result_dir/final.spef
