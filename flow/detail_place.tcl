@@ -40,7 +40,7 @@ proc report_class {title args} {
 close [open $report w]
 report_tns >> $report
 report_wns >> $report
-report_class "accumulate loop" -from [get_cells -quiet $acc_pattern] -to [get_cells -quiet $acc_pattern]
+report_class "accumulate loop" -to [get_cells -quiet $acc_pattern]
 report_class "SRAM reads" -from [get_cells $macros]
 report_class "SRAM addresses and data" -to [get_cells $macros]
 report_class "inputs" -from [all_inputs]

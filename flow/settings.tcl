@@ -111,7 +111,9 @@ set ram_clock_buffer   BUFx6f_ASAP7_75t_L
 set ram_clock_lead     50.0
 set gate_clock_buffer  BUFx4f_ASAP7_75t_L
 set cts_setup_margin   30.0
-set cts_hold_margin    10.0
+# Hold is repaired to 10 ps above the block's bar, because flat timing at a
+# top level reads hold inside a block some ps worse than the block alone
+set cts_hold_margin    20.0
 
 # Sinks of clk by branch, first match wins
 set clock_branches {
@@ -127,7 +129,7 @@ set clock_branches {
 #------------------------------------------------------------------------------
 set route_layer_adjustments {M2 0.50 M3 0.35 M4-M7 0.15}
 set route_setup_margin  20.0
-set route_hold_margin   5.0
+set route_hold_margin   15.0
 set route_least_setup   -10.0
 set route_least_hold    -5.0
 set route_iterations    64
@@ -138,7 +140,7 @@ set fill_cells          {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_7
 # ECO
 #------------------------------------------------------------------------------
 set eco_setup_margin    5.0
-set eco_hold_margin     2.0
+set eco_hold_margin     12.0
 set eco_lane_margin     30.0
 
 #------------------------------------------------------------------------------
@@ -215,7 +217,7 @@ proc report_stage_paths {stage} {
     global result_dir acc_pattern
     set report $result_dir/${stage}_paths.rpt
     set macros [get_cells -filter "ref_name =~ fakeram7_*" *]
-    set classes [list "accumulate loop" [list -from [get_cells $acc_pattern] -to [get_cells $acc_pattern]] \
+    set classes [list "accumulate loop" [list -to [get_cells $acc_pattern]] \
                       "SRAM reads"      [list -from $macros] \
                       "SRAM inputs"     [list -to $macros] \
                       "inputs"          [list -from [all_inputs]] \

@@ -46,10 +46,10 @@ foreach cell [get_cells $acc_pattern] {
 }
 
 #------------------------------------------------------------------------------
-# Loop slack from ACC through the bias select and the adder back to ACC
+# Loop slack: every path into ACC, so the bias select counts with the adder
 #------------------------------------------------------------------------------
 set faults {}
-puts [format "%-6s %8s %10s  %s" lane "acc regs" "slack ps" "worst end"]
+puts [format "%-7s %8s %10s  %s" lane "acc regs" "slack ps" "worst start -> end"]
 for {set lane 0} {$lane < $lane_count} {incr lane} {
     if {![dict exists $registers $lane]} {
         puts [format "lane %2d %8d %10s" $lane 0 missing]
@@ -57,15 +57,16 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
         continue
     }
     set cells [dict get $registers $lane]
-    set path [find_timing_paths -path_delay max -from $cells -to $cells]
+    set path [find_timing_paths -path_delay max -to $cells]
     if {![llength $path]} {
         puts [format "lane %2d %8d %10s" $lane [llength $cells] missing]
         lappend faults "lane $lane has no accumulate path"
         continue
     }
     set slack [get_property $path slack]
+    set start [get_full_name [get_property [get_property $path startpoint] instance]]
     set end   [get_full_name [get_property [get_property $path endpoint] instance]]
-    puts [format "lane %2d %8d %10.1f  %s" $lane [llength $cells] $slack $end]
+    puts [format "lane %2d %8d %10.1f  %s -> %s" $lane [llength $cells] $slack $start $end]
     if {[llength $cells] != $acc_width} {
         lappend faults "lane $lane has [llength $cells] accumulator bits"
     }
