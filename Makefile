@@ -10,7 +10,7 @@ RTL_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("$
 FUNC_SDC    := constraints/nemours_bc_func.sdc
 SHIFT_SDC   := constraints/nemours_bc_shift.sdc
 SETTINGS    := flow/settings.tcl
-GDS_MERGE   ?= $(or $(PYTHON_EXE),python3)
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 EQUIV_STAGE ?= 7_dplace
 CHECK_STAGE ?= 7_dplace
 
@@ -95,9 +95,9 @@ $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.spef &: $(BUILD)/final.md5
 	$(call run,$(PNR) $(PNR_ARGS) flow/eco.tcl,10_eco)
 
 $(BUILD)/final.gds.md5: $(BUILD)/final.def flow/merge_gds.py FORCE
-	$(call stamp,$(GDS_MERGE))
+	$(call stamp,$(KLAYOUT_PYTHON))
 $(BUILD)/final.gds: $(BUILD)/final.gds.md5
-	$(call run,$(GDS_MERGE) flow/merge_gds.py $(BUILD)/final.def $@,11_gds)
+	$(call run,$(KLAYOUT_PYTHON) flow/merge_gds.py $(BUILD)/final.def $@,11_gds)
 
 synth:     $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -234,10 +234,15 @@ power-sources: $(BUILD)/power_sources.toml
 $(BUILD)/7_dplace.png: $(BUILD)/7_dplace.odb scripts/layout_image.tcl
 	DEF=$(BUILD)/7_dplace.def IMAGE=$@ $(VIEWER) scripts/layout_image.tcl > $(BUILD)/7_dplace_image.log 2>&1
 
-doc/layout.png: $(BUILD)/final.def scripts/routed_image.tcl
+# The README's picture shows cells, macros, notch and pins without wires;
+# the routed picture stays with the run records
+doc/layout.png: $(BUILD)/final.def scripts/layout_picture.py
+	$(KLAYOUT_PYTHON) scripts/layout_picture.py $(BUILD)/final.def $@
+
+runs/layout_routed.png: $(BUILD)/final.def scripts/routed_image.tcl
 	DEF=$(BUILD)/final.def IMAGE=$@ $(VIEWER) scripts/routed_image.tcl > $(BUILD)/final_image.log 2>&1
 
-image: doc/layout.png
+image: doc/layout.png runs/layout_routed.png
 
 clean-flow:
 	rm -rf $(BUILD)
