@@ -116,7 +116,8 @@ final:     $(BUILD)/final.def $(BUILD)/final.gds
 #------------------------------------------------------------------------------
 VIEWS      := build/views
 VIEW_FILES := $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef \
-              $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ff.lib
+              $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ff.lib \
+              $(VIEWS)/$(DESIGN)_ss_arrival.tcl $(VIEWS)/$(DESIGN)_ff_arrival.tcl
 
 $(VIEWS)/views.md5: $(BUILD)/final.odb $(BUILD)/final.gds flow/views.tcl $(SETTINGS) $(FUNC_SDC) $(SHIFT_SDC) FORCE
 	$(call stamp,$(PNR) $(PNR_ARGS))

@@ -28,6 +28,30 @@ if {[info exists ::env(VIEW_CORNER)]} {
     read_sdc $views/${design_name}_model.sdc
     set_propagated_clock [all_clocks]
     write_timing_model -library_name ${design_name}_$corner -cell_name $design_name $views/${design_name}_$corner.lib
+
+    # The port budgets count from the clock arrival at the register nearest
+    # the mean, which the model cannot carry, so it is written beside it. It
+    # is taken with the budget's driving cells, which are set only now.
+    set channel [open $func_sdc]
+    foreach line [split [read $channel] \n] {
+        if {[string match set_driving_cell* $line]} {
+            eval $line
+        }
+    }
+    close $channel
+    set channel [open $views/${design_name}_${corner}_arrival.tcl w]
+    foreach clock [all_clocks] {
+        set name  [get_name $clock]
+        set words [at_mean_arrival $name]
+        if {[llength $words] != 4} {
+            error "views: no register to count the budgets of $name from"
+        }
+        set pin [lindex $words 3]
+        puts $channel "# $name: [get_full_name $pin]"
+        puts $channel [format "set budget_arrival(%s) {%.3f %.3f}" $name \
+                           [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
+    }
+    close $channel
     exit
 }
 
