@@ -79,7 +79,7 @@ def main():
     label_count = sum(len(found) for found in texts.values())
     if problems:
         failed += 1
-        print(f"check_gds: FAIL {len(problems)} pins without a label on their shape: {' '.join(problems[:8])}")
+        print(f"check_gds: FAIL pins without a label on their shape, {len(problems)}: {' '.join(problems[:8])}")
     else:
         print(f"check_gds: PASS {len(pins)} pins, each labelled on its shape ({label_count} labels)")
 
