@@ -16,7 +16,7 @@ CHECK_STAGE ?= 7_dplace
 
 export RESULT_DIR := $(BUILD)
 
-.PHONY: all synth floorplan pdn scan_swap gplace stitch place cts route eco final views equiv check-floorplan check-scripts check-gplace check-lanes check-clocks power-sources image clean-flow FORCE
+.PHONY: all synth floorplan pdn scan_swap gplace stitch place cts route eco final views check-views equiv check-floorplan check-scripts check-gplace check-lanes check-clocks power-sources image clean-flow FORCE
 
 all: place
 
@@ -135,6 +135,78 @@ $(VIEW_FILES) &: $(VIEWS)/views.md5
 	VIEWS=$(VIEWS) VIEW_CORNER=ss $(PNR) $(PNR_ARGS) flow/views.tcl > $(BUILD)/12_views_ss.log 2>&1 || { tail -25 $(BUILD)/12_views_ss.log; exit 1; }
 
 views: $(VIEW_FILES)
+
+#------------------------------------------------------------------------------
+# Hand-off views as the chip's top level takes them
+#------------------------------------------------------------------------------
+# The kit's technology LEF has the OVERLAP layer only as a comment, so the
+# abstract is read after a copy that declares it, as the top must do. The
+# timing models are timed under a one-instance top and the block flat, each
+# corner alone, and again without CRPR to show what it accounts for. Each
+# check also runs once on a planted fault: a pin moved in a copy of the
+# abstract, which the GDS labels then miss too, and an arc dropped from a
+# copy of the SS model.
+VIEW_CHECK   := build/check_views
+KIT_TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+OVERLAP_LEF  := $(VIEW_CHECK)/tech_overlap.lef
+VIEW_TOP     := $(VIEW_CHECK)/$(DESIGN)_top.v
+PORT_TIMING   = $(PNR) $(PNR_ARGS) scripts/port_timing.tcl
+FLAT_TIMING   = NETLIST=$(BUILD)/final.v SPEF=$(BUILD)/final.spef $(PORT_TIMING)
+MODEL_TIMING  = SDC=$(FUNC_SDC) WRAPPER=$(VIEW_TOP) $(PORT_TIMING)
+ABSTRACT_RUN  = $(PNR) $(PNR_ARGS) scripts/abstract_facts.tcl
+
+check-views: $(VIEW_FILES)
+	@rm -rf $(VIEW_CHECK) && mkdir -p $(VIEW_CHECK)/fault
+	@sed -e 's/^#\(LAYER OVERLAP\)$$/\1/' -e 's/^#\(  TYPE OVERLAP ;\)$$/\1/' -e 's/^#\(END OVERLAP\)$$/\1/' \
+	    $(KIT_TECH_LEF) > $(OVERLAP_LEF)
+	@test "$$(grep -c '^LAYER OVERLAP$$' $(OVERLAP_LEF))" = 1 || { echo "check-views: no OVERLAP layer to enable in $(KIT_TECH_LEF)"; exit 1; }
+	@python3 scripts/view_ports.py $(VIEWS)/$(DESIGN).v --wrapper $(VIEW_TOP)
+	@LEF=$(VIEWS)/$(DESIGN).lef TECH_LEF=$(OVERLAP_LEF) OUT=$(VIEW_CHECK)/abstract.txt $(ABSTRACT_RUN) > $(VIEW_CHECK)/abstract.log 2>&1 \
+	    || { tail -5 $(VIEW_CHECK)/abstract.log; exit 1; }
+	@DB=$(BUILD)/final.odb OUT=$(VIEW_CHECK)/layout.txt $(ABSTRACT_RUN) > $(VIEW_CHECK)/layout.log 2>&1 \
+	    || { tail -5 $(VIEW_CHECK)/layout.log; exit 1; }
+	@for corner in ss ff; do \
+	  for crpr in 1 0; do \
+	    tag=$$corner$$(test $$crpr = 1 || echo _no_crpr); \
+	    CORNER=$$corner CRPR=$$crpr SDC=$(FUNC_SDC) EXCEPTIONS=1 OUT=$(VIEW_CHECK)/flat_$$tag.txt \
+	      $(FLAT_TIMING) > $(VIEW_CHECK)/flat_$$tag.log 2>&1 || { tail -5 $(VIEW_CHECK)/flat_$$tag.log; exit 1; }; \
+	    CORNER=$$corner CRPR=$$crpr MODEL=$(VIEWS)/$(DESIGN)_$$corner.lib ARRIVAL=$(VIEWS)/$(DESIGN)_$${corner}_arrival.tcl \
+	      OUT=$(VIEW_CHECK)/model_$$tag.txt $(MODEL_TIMING) > $(VIEW_CHECK)/model_$$tag.log 2>&1 \
+	      || { tail -5 $(VIEW_CHECK)/model_$$tag.log; exit 1; }; \
+	  done; \
+	done
+	@CORNER=ss SDC=$(SHIFT_SDC) EXCEPTIONS=1 OUT=$(VIEW_CHECK)/flat_shift_ss.txt $(FLAT_TIMING) > $(VIEW_CHECK)/flat_shift_ss.log 2>&1 \
+	    || { tail -5 $(VIEW_CHECK)/flat_shift_ss.log; exit 1; }
+
+	@python3 tests/faults/abstract_pin_moved.py $(VIEWS)/$(DESIGN).lef $(VIEW_CHECK)/fault/$(DESIGN).lef
+	@LEF=$(VIEW_CHECK)/fault/$(DESIGN).lef TECH_LEF=$(OVERLAP_LEF) OUT=$(VIEW_CHECK)/fault/abstract.txt $(ABSTRACT_RUN) \
+	    > $(VIEW_CHECK)/fault/abstract.log 2>&1 || { tail -5 $(VIEW_CHECK)/fault/abstract.log; exit 1; }
+	@! python3 scripts/check_abstract.py --lef $(VIEW_CHECK)/fault/$(DESIGN).lef --lef-facts $(VIEW_CHECK)/fault/abstract.txt \
+	    --db-facts $(VIEW_CHECK)/layout.txt --netlist $(VIEWS)/$(DESIGN).v > $(VIEW_CHECK)/fault/check_abstract.log 2>&1
+	@grep -o 'pclk on M4 at ([0-9.]*, [0-9.]*), [0-9.]* um from the west edge' $(VIEW_CHECK)/fault/check_abstract.log
+	@! python3 scripts/check_gds.py --gds $(VIEWS)/$(DESIGN).gds --lef-facts $(VIEW_CHECK)/fault/abstract.txt \
+	    > $(VIEW_CHECK)/fault/check_gds.log 2>&1
+	@grep -o 'pins without a label on their shape, 1: pclk' $(VIEW_CHECK)/fault/check_gds.log
+	@python3 tests/faults/model_arc_dropped.py $(VIEWS)/$(DESIGN)_ss.lib $(VIEW_CHECK)/fault/$(DESIGN)_ss.lib
+	@CORNER=ss MODEL=$(VIEW_CHECK)/fault/$(DESIGN)_ss.lib ARRIVAL=$(VIEWS)/$(DESIGN)_ss_arrival.tcl OUT=$(VIEW_CHECK)/fault/model_ss.txt \
+	    $(MODEL_TIMING) > $(VIEW_CHECK)/fault/model_ss.log 2>&1 || { tail -5 $(VIEW_CHECK)/fault/model_ss.log; exit 1; }
+	@! python3 scripts/check_port_timing.py --report $(VIEW_CHECK)/fault/port_timing.rpt \
+	    --corner ss $(VIEW_CHECK)/flat_ss.txt $(VIEW_CHECK)/fault/model_ss.txt > $(VIEW_CHECK)/fault/check_port_timing.log 2>&1
+	@grep -o 'ss m_axis_tready setup missing on the model side' $(VIEW_CHECK)/fault/check_port_timing.log
+	@echo "check-views: the abstract, GDS and port timing checks failed on their planted faults"
+
+	@status=0; \
+	python3 scripts/check_abstract.py --lef $(VIEWS)/$(DESIGN).lef --lef-facts $(VIEW_CHECK)/abstract.txt \
+	    --db-facts $(VIEW_CHECK)/layout.txt --netlist $(VIEWS)/$(DESIGN).v || status=1; \
+	python3 scripts/check_gds.py --gds $(VIEWS)/$(DESIGN).gds --lef-facts $(VIEW_CHECK)/abstract.txt || status=1; \
+	python3 scripts/check_port_timing.py --report $(VIEW_CHECK)/port_timing.rpt \
+	    --corner ss $(VIEW_CHECK)/flat_ss.txt $(VIEW_CHECK)/model_ss.txt \
+	    --corner ff $(VIEW_CHECK)/flat_ff.txt $(VIEW_CHECK)/model_ff.txt \
+	    --no-crpr ss $(VIEW_CHECK)/flat_ss_no_crpr.txt $(VIEW_CHECK)/model_ss_no_crpr.txt \
+	    --no-crpr ff $(VIEW_CHECK)/flat_ff_no_crpr.txt $(VIEW_CHECK)/model_ff_no_crpr.txt \
+	    --exceptions func $(VIEW_CHECK)/flat_ss.txt.exceptions \
+	    --exceptions shift $(VIEW_CHECK)/flat_shift_ss.txt.exceptions || status=1; \
+	exit $$status
 
 #------------------------------------------------------------------------------
 # Equivalence of a layout netlist against the RTL
