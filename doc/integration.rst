@@ -63,3 +63,32 @@ The block has 16 scan chains, 15 on ``clk`` and one on ``pclk``, between
 ``scan_in[i]`` and ``scan_out[i]``. ``scan_mode`` must be 1 during shift and
 capture and 0 in use. ``scan_en`` is the shift enable. In shift both clocks
 run at 10 ns, with 4.5 ns budgets on the scan ports.
+
+6. Exceptions left out of the timing models
+===========================================
+
+The timing models are written from the ``func`` constraints, and every
+exception with ``-through`` or ``-to`` is left out of them. ``make
+check-views`` lists these exceptions from both modes and finds the paths of
+the routed block that each one covers, and which of them start or end at a
+port. The exceptions are given with their effect at the top level in the
+following table.
+
+=====  ==================================================  ==================================================
+Mode   Exceptions                                          Effect at the top level
+=====  ==================================================  ==================================================
+func   ``clk`` to ``pclk``, at most one ``clk`` period     None. Only paths inside the block cross between
+       without clock latency, and no hold check            the clocks, and the models contain no such path.
+func   ``pclk`` to ``clk``, the same                       None, as above.
+shift  ``clk`` to ``pclk``, at most one shift period       No model is written for ``shift``, so the top
+       without clock latency, and no hold check            cannot time shift mode from the views.
+                                                           ``scan_en`` is the only port on these paths,
+                                                           because it is timed against both clocks.
+shift  ``pclk`` to ``clk``, the same                       The same, and a top that times shift mode flat
+                                                           must give ``scan_en`` the same bound.
+=====  ==================================================  ==================================================
+
+The exceptions on ``rst_n`` and ``presetn`` have ``-from`` alone and are kept,
+but a model counts their arcs from its clock pin. At the top the slack against
+the bound of one ``clk`` period without clock latency therefore reads larger by
+the clock latency of the reset synchronizer.
