@@ -37,3 +37,5 @@ The runs that changed the plan or the flow have a record of their own:
   the RTL coding form that caused it.
 - ``first_layout.rst``: the first layout through placement and the first
   routed layout with its sign-off groups.
+- ``views_check.rst``: the hand-off views at a one-instance top, the clock
+  arrival that the port budgets count from, and what stays over the bar.
