@@ -265,7 +265,7 @@ def main():
     verdict("every signal pin touches its edge", problems)
 
     if verdict.failed:
-        print(f"check_abstract: FAIL, {verdict.failed} checks failed")
+        print(f"check_abstract: FAIL, checks failed: {verdict.failed}")
         sys.exit(1)
     print("check_abstract: PASS")
 
