@@ -2,7 +2,8 @@
 # views.tcl: abstract, netlist, parasitics and timing models
 #==============================================================================
 # VIEWS names the folder; with VIEW_CORNER (ss or ff) only that corner's
-# timing model is written, in a session with that corner alone.
+# timing model and budget arrival are written, in a session with that corner
+# alone.
 source flow/settings.tcl
 set views $::env(VIEWS)
 
