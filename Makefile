@@ -140,12 +140,14 @@ views: $(VIEW_FILES)
 # Hand-off views as the chip's top level takes them
 #------------------------------------------------------------------------------
 # The kit's technology LEF has the OVERLAP layer only as a comment, so the
-# abstract is read after a copy that declares it, as the top must do. The
-# timing models are timed under a one-instance top and the block flat, each
-# corner alone, and again without CRPR to show what it accounts for. Each
+# abstract is read after a copy that declares it, as the top must do. Each
+# corner is timed alone, the block flat and its timing model under a
+# one-instance top, both without CRPR: a port path at the top shares no clock
+# path inside the block with the budget's reference register. The block is
+# timed once more with CRPR to show its credit, which is not judged. Each
 # check also runs once on a planted fault: a pin moved in a copy of the
-# abstract, which the GDS labels then miss too, and an arc dropped from a
-# copy of the SS model.
+# abstract, which the GDS labels then miss too, and an arc dropped from a copy
+# of the SS model.
 VIEW_CHECK   := build/check_views
 KIT_TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 OVERLAP_LEF  := $(VIEW_CHECK)/tech_overlap.lef
@@ -166,14 +168,13 @@ check-views: $(VIEW_FILES)
 	@DB=$(BUILD)/final.odb OUT=$(VIEW_CHECK)/layout.txt $(ABSTRACT_RUN) > $(VIEW_CHECK)/layout.log 2>&1 \
 	    || { tail -5 $(VIEW_CHECK)/layout.log; exit 1; }
 	@for corner in ss ff; do \
-	  for crpr in 1 0; do \
-	    tag=$$corner$$(test $$crpr = 1 || echo _no_crpr); \
-	    CORNER=$$corner CRPR=$$crpr SDC=$(FUNC_SDC) EXCEPTIONS=1 OUT=$(VIEW_CHECK)/flat_$$tag.txt \
-	      $(FLAT_TIMING) > $(VIEW_CHECK)/flat_$$tag.log 2>&1 || { tail -5 $(VIEW_CHECK)/flat_$$tag.log; exit 1; }; \
-	    CORNER=$$corner CRPR=$$crpr MODEL=$(VIEWS)/$(DESIGN)_$$corner.lib ARRIVAL=$(VIEWS)/$(DESIGN)_$${corner}_arrival.tcl \
-	      OUT=$(VIEW_CHECK)/model_$$tag.txt $(MODEL_TIMING) > $(VIEW_CHECK)/model_$$tag.log 2>&1 \
-	      || { tail -5 $(VIEW_CHECK)/model_$$tag.log; exit 1; }; \
-	  done; \
+	  CORNER=$$corner CRPR=0 SDC=$(FUNC_SDC) EXCEPTIONS=1 OUT=$(VIEW_CHECK)/flat_$$corner.txt \
+	    $(FLAT_TIMING) > $(VIEW_CHECK)/flat_$$corner.log 2>&1 || { tail -5 $(VIEW_CHECK)/flat_$$corner.log; exit 1; }; \
+	  CORNER=$$corner CRPR=1 SDC=$(FUNC_SDC) OUT=$(VIEW_CHECK)/flat_$${corner}_crpr.txt \
+	    $(FLAT_TIMING) > $(VIEW_CHECK)/flat_$${corner}_crpr.log 2>&1 || { tail -5 $(VIEW_CHECK)/flat_$${corner}_crpr.log; exit 1; }; \
+	  CORNER=$$corner CRPR=0 MODEL=$(VIEWS)/$(DESIGN)_$$corner.lib ARRIVAL=$(VIEWS)/$(DESIGN)_$${corner}_arrival.tcl \
+	    OUT=$(VIEW_CHECK)/model_$$corner.txt $(MODEL_TIMING) > $(VIEW_CHECK)/model_$$corner.log 2>&1 \
+	    || { tail -5 $(VIEW_CHECK)/model_$$corner.log; exit 1; }; \
 	done
 	@CORNER=ss SDC=$(SHIFT_SDC) EXCEPTIONS=1 OUT=$(VIEW_CHECK)/flat_shift_ss.txt $(FLAT_TIMING) > $(VIEW_CHECK)/flat_shift_ss.log 2>&1 \
 	    || { tail -5 $(VIEW_CHECK)/flat_shift_ss.log; exit 1; }
@@ -188,10 +189,11 @@ check-views: $(VIEW_FILES)
 	    > $(VIEW_CHECK)/fault/check_gds.log 2>&1
 	@grep -o 'pins without a label on their shape, 1: pclk' $(VIEW_CHECK)/fault/check_gds.log
 	@python3 tests/faults/model_arc_dropped.py $(VIEWS)/$(DESIGN)_ss.lib $(VIEW_CHECK)/fault/$(DESIGN)_ss.lib
-	@CORNER=ss MODEL=$(VIEW_CHECK)/fault/$(DESIGN)_ss.lib ARRIVAL=$(VIEWS)/$(DESIGN)_ss_arrival.tcl OUT=$(VIEW_CHECK)/fault/model_ss.txt \
+	@CORNER=ss CRPR=0 MODEL=$(VIEW_CHECK)/fault/$(DESIGN)_ss.lib ARRIVAL=$(VIEWS)/$(DESIGN)_ss_arrival.tcl OUT=$(VIEW_CHECK)/fault/model_ss.txt \
 	    $(MODEL_TIMING) > $(VIEW_CHECK)/fault/model_ss.log 2>&1 || { tail -5 $(VIEW_CHECK)/fault/model_ss.log; exit 1; }
 	@! python3 scripts/check_port_timing.py --report $(VIEW_CHECK)/fault/port_timing.rpt \
-	    --corner ss $(VIEW_CHECK)/flat_ss.txt $(VIEW_CHECK)/fault/model_ss.txt > $(VIEW_CHECK)/fault/check_port_timing.log 2>&1
+	    --corner ss $(VIEW_CHECK)/flat_ss.txt $(VIEW_CHECK)/fault/model_ss.txt \
+	    > $(VIEW_CHECK)/fault/check_port_timing.log 2>&1
 	@grep -o 'ss m_axis_tready setup missing on the model side' $(VIEW_CHECK)/fault/check_port_timing.log
 	@echo "check-views: the abstract, GDS and port timing checks failed on their planted faults"
 
@@ -202,8 +204,7 @@ check-views: $(VIEW_FILES)
 	python3 scripts/check_port_timing.py --report $(VIEW_CHECK)/port_timing.rpt \
 	    --corner ss $(VIEW_CHECK)/flat_ss.txt $(VIEW_CHECK)/model_ss.txt \
 	    --corner ff $(VIEW_CHECK)/flat_ff.txt $(VIEW_CHECK)/model_ff.txt \
-	    --no-crpr ss $(VIEW_CHECK)/flat_ss_no_crpr.txt $(VIEW_CHECK)/model_ss_no_crpr.txt \
-	    --no-crpr ff $(VIEW_CHECK)/flat_ff_no_crpr.txt $(VIEW_CHECK)/model_ff_no_crpr.txt \
+	    --crpr ss $(VIEW_CHECK)/flat_ss_crpr.txt --crpr ff $(VIEW_CHECK)/flat_ff_crpr.txt \
 	    --exceptions func $(VIEW_CHECK)/flat_ss.txt.exceptions \
 	    --exceptions shift $(VIEW_CHECK)/flat_shift_ss.txt.exceptions || status=1; \
 	exit $$status

@@ -36,36 +36,22 @@ def read_exceptions(path):
     return found
 
 
-def plain_difference(plain, port, index):
-    """Difference of the two sides with common-path pessimism removal off."""
-    if not plain or port not in plain[0] or port not in plain[1]:
-        return "-"
-    flat_slack, model_slack = plain[0][port][0][index], plain[1][port][0][index]
-    if "-" in (flat_slack, model_slack):
-        return "-"
-    return f"{float(model_slack) - float(flat_slack):+.2f}"
+def credit(crpr, flat_slack, port, index):
+    """Slack that CRPR gives the port's path in the block alone."""
+    if crpr is None or port not in crpr or "-" in (crpr[port][0][index], flat_slack):
+        return None
+    return float(crpr[port][0][index]) - float(flat_slack)
 
 
-def plain_extremes(plain, index, bar):
-    """Worst difference without CRPR, its port and the count over the bar."""
-    worst, where, over = 0.0, "-", 0
-    for port in plain[0]:
-        difference = plain_difference(plain, port, index)
-        if difference == "-":
-            continue
-        if abs(float(difference)) > abs(worst):
-            worst, where = float(difference), port
-        over += abs(float(difference)) > bar
-    return f"{worst:+.2f} ps", where, over
-
-
-def compare(corner, flat, model, plain, bar, report):
+def compare(corner, flat, model, crpr, bar, report):
     """Rows of the report and the faults of one corner."""
     faults = []
     worst = {name: (0.0, "") for name, _ in CHECKS}
+    most_credit = {name: (0.0, "") for name, _ in CHECKS}
     timed = {name: 0 for name, _ in CHECKS}
-    report.append(f"\n{corner}: slack in ps, difference = model - flat, and the same without CRPR\n")
-    report.append(f"{'port':22} {'check':6} {'model':>10} {'flat':>10} {'difference':>11} {'no CRPR':>9}  note")
+    report.append(f"\n{corner}: slack in ps without CRPR, difference = model - flat, "
+                  f"and the slack that CRPR adds in the block alone\n")
+    report.append(f"{'port':22} {'check':6} {'model':>10} {'flat':>10} {'difference':>11} {'credit':>9}  note")
     for port in sorted(set(flat) | set(model)):
         if port not in flat or port not in model:
             faults.append(f"{corner} {port} missing on the {'flat' if port not in flat else 'model'} side")
@@ -86,25 +72,30 @@ def compare(corner, flat, model, plain, bar, report):
                 report.append(f"{port:22} {check:6} {model_slack:>10} {flat_slack:>10} {'-':>11} {'-':>9}  missing")
                 continue
             difference = float(model_slack) - float(flat_slack)
+            gained = credit(crpr, flat_slack, port, index)
             timed[check] += 1
             if abs(difference) > abs(worst[check][0]):
                 worst[check] = (difference, port)
+            if gained is not None and gained > most_credit[check][0]:
+                most_credit[check] = (gained, port)
             if abs(difference) > bar:
                 note = f"over {bar:g} ps"
                 faults.append(f"{corner} {port} {check} {difference:+.2f} ps")
+            shown = "-" if gained is None else f"{gained:.2f}"
             report.append(f"{port:22} {check:6} {float(model_slack):10.2f} {float(flat_slack):10.2f} "
-                          f"{difference:+11.2f} {plain_difference(plain, port, index):>9}  {note}")
+                          f"{difference:+11.2f} {shown:>9}  {note}")
     for check, _ in CHECKS:
         if timed[check] == 0:
             faults.append(f"{corner} no port with a {check} check on both sides")
-    return faults, worst, timed
+    return faults, worst, most_credit, timed
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--corner", action="append", nargs=3, metavar=("NAME", "FLAT", "MODEL"), required=True)
-    parser.add_argument("--no-crpr", action="append", nargs=3, metavar=("NAME", "FLAT", "MODEL"), default=[],
-                        help="the same runs with common-path pessimism removal off, shown beside")
+    parser.add_argument("--corner", action="append", nargs=3, metavar=("NAME", "FLAT", "MODEL"), required=True,
+                        help="the block alone and its model under the top, both without CRPR")
+    parser.add_argument("--crpr", action="append", nargs=2, metavar=("NAME", "FLAT"), default=[],
+                        help="the block alone with CRPR, for its credit, which is shown and not judged")
     parser.add_argument("--exceptions", action="append", nargs=2, metavar=("MODE", "FILE"), default=[])
     parser.add_argument("--bar", type=float, default=2.0, help="largest difference allowed, ps")
     parser.add_argument("--report", required=True)
@@ -113,21 +104,22 @@ def main():
     report = []
     faults = []
     try:
-        plain = {corner: (read_table(flat_path), read_table(model_path)) for corner, flat_path, model_path in args.no_crpr}
+        crpr = {corner: read_table(path) for corner, path in args.crpr}
         for corner, flat_path, model_path in args.corner:
-            found, worst, timed = compare(corner, read_table(flat_path), read_table(model_path), plain.get(corner),
-                                          args.bar, report)
+            found, worst, most_credit, timed = compare(corner, read_table(flat_path), read_table(model_path),
+                                                       crpr.get(corner), args.bar, report)
             faults += found
             for check, index in CHECKS:
                 difference, port = worst[check]
                 over = sum(1 for fault in found if fault.startswith(f"{corner} ") and f" {check} " in fault
                            and fault.endswith(" ps"))
-                line = (f"check_port_timing: {corner} {check}: {timed[check]} ports compared, worst "
+                line = (f"check_port_timing: {corner} {check}: {timed[check]} ports compared without CRPR, worst "
                         f"{difference:+.2f} ps at {port or '-'}, {over} over {args.bar:g} ps")
-                if corner in plain:
-                    plain_worst = plain_extremes(plain[corner], index, args.bar)
-                    line += f"; without CRPR worst {plain_worst[0]} at {plain_worst[1]}, {plain_worst[2]} over"
+                if corner in crpr:
+                    gained, where = most_credit[check]
+                    line += f"; CRPR credit of the block alone at most {gained:.2f} ps, at {where or '-'}"
                 print(line)
+
         exceptions = [(mode, read_exceptions(path)) for mode, path in args.exceptions]
     except (OSError, ValueError) as error:
         sys.exit(f"check_port_timing: FAIL {error}")
@@ -163,7 +155,7 @@ def main():
             print(f"check_port_timing: FAIL {len(over)} port checks over {args.bar:g} ps, "
                   f"the largest: {'; '.join(largest[:6])}")
         sys.exit(1)
-    print(f"check_port_timing: PASS, every port within {args.bar:g} ps")
+    print(f"check_port_timing: PASS, every port within {args.bar:g} ps without CRPR")
 
 
 if __name__ == "__main__":
