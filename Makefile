@@ -146,8 +146,8 @@ views: $(VIEW_FILES)
 # path inside the block with the budget's reference register. The block is
 # timed once more with CRPR to show its credit, which is not judged. Each
 # check also runs once on a planted fault: a pin moved in a copy of the
-# abstract, which the GDS labels then miss too, and an arc dropped from a copy
-# of the SS model.
+# abstract, which the GDS labels then miss too, an arc dropped from a copy of
+# the SS model, and the bound of rst_n dropped from a copy of the SDC.
 VIEW_CHECK   := build/check_views
 KIT_TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 OVERLAP_LEF  := $(VIEW_CHECK)/tech_overlap.lef
@@ -192,10 +192,18 @@ check-views: $(VIEW_FILES)
 	@CORNER=ss CRPR=0 MODEL=$(VIEW_CHECK)/fault/$(DESIGN)_ss.lib ARRIVAL=$(VIEWS)/$(DESIGN)_ss_arrival.tcl OUT=$(VIEW_CHECK)/fault/model_ss.txt \
 	    $(MODEL_TIMING) > $(VIEW_CHECK)/fault/model_ss.log 2>&1 || { tail -5 $(VIEW_CHECK)/fault/model_ss.log; exit 1; }
 	@! python3 scripts/check_port_timing.py --report $(VIEW_CHECK)/fault/port_timing.rpt \
-	    --corner ss $(VIEW_CHECK)/flat_ss.txt $(VIEW_CHECK)/fault/model_ss.txt \
+	    --corner ss $(VIEW_CHECK)/flat_ss.txt $(VIEW_CHECK)/fault/model_ss.txt --resets ss $(VIEW_CHECK)/flat_ss.txt.resets \
 	    > $(VIEW_CHECK)/fault/check_port_timing.log 2>&1
 	@grep -o 'ss m_axis_tready setup missing on the model side' $(VIEW_CHECK)/fault/check_port_timing.log
-	@echo "check-views: the abstract, GDS and port timing checks failed on their planted faults"
+	@sed '/^set_max_delay .*-from \[get_ports rst_n\]/d' $(FUNC_SDC) > $(VIEW_CHECK)/fault/reset_unbounded.sdc
+	@CORNER=ss CRPR=0 SDC=$(VIEW_CHECK)/fault/reset_unbounded.sdc OUT=$(VIEW_CHECK)/fault/flat_ss.txt $(FLAT_TIMING) \
+	    > $(VIEW_CHECK)/fault/flat_ss.log 2>&1 || { tail -5 $(VIEW_CHECK)/fault/flat_ss.log; exit 1; }
+	@! python3 scripts/check_port_timing.py --report $(VIEW_CHECK)/fault/reset_timing.rpt \
+	    --corner ss $(VIEW_CHECK)/fault/flat_ss.txt $(VIEW_CHECK)/model_ss.txt --resets ss $(VIEW_CHECK)/fault/flat_ss.txt.resets \
+	    > $(VIEW_CHECK)/fault/check_reset_timing.log 2>&1
+	@grep -o 'ss rst_n reaches [^ ]* [^ ]* without a max-delay exception with -ignore_clock_latency' \
+	    $(VIEW_CHECK)/fault/check_reset_timing.log
+	@echo "check-views: the abstract, GDS, port timing and reset checks failed on their planted faults"
 
 	@status=0; \
 	python3 scripts/check_abstract.py --lef $(VIEWS)/$(DESIGN).lef --lef-facts $(VIEW_CHECK)/abstract.txt \
@@ -205,6 +213,7 @@ check-views: $(VIEW_FILES)
 	    --corner ss $(VIEW_CHECK)/flat_ss.txt $(VIEW_CHECK)/model_ss.txt \
 	    --corner ff $(VIEW_CHECK)/flat_ff.txt $(VIEW_CHECK)/model_ff.txt \
 	    --crpr ss $(VIEW_CHECK)/flat_ss_crpr.txt --crpr ff $(VIEW_CHECK)/flat_ff_crpr.txt \
+	    --resets ss $(VIEW_CHECK)/flat_ss.txt.resets --resets ff $(VIEW_CHECK)/flat_ff.txt.resets \
 	    --exceptions func $(VIEW_CHECK)/flat_ss.txt.exceptions \
 	    --exceptions shift $(VIEW_CHECK)/flat_shift_ss.txt.exceptions || status=1; \
 	exit $$status

@@ -36,6 +36,20 @@ def read_exceptions(path):
     return found
 
 
+def read_resets(path):
+    """Reset ports by name: their max-delay exception, own delay and synchronizer pins."""
+    resets = {}
+    with open(path) as text:
+        for number, line in enumerate(text, 1):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 4 or not fields[3]:
+                raise ValueError(f"{path}:{number}: unparsed line: {line.strip()}")
+            resets[fields[0]] = (fields[1], float(fields[2]), fields[3].split())
+    if not resets:
+        raise ValueError(f"{path}: no port reaches an asynchronous register pin")
+    return resets
+
+
 def credit(crpr, flat_slack, port, index):
     """Slack that CRPR gives the port's path in the block alone."""
     if crpr is None or port not in crpr or "-" in (crpr[port][0][index], flat_slack):
@@ -43,7 +57,7 @@ def credit(crpr, flat_slack, port, index):
     return float(crpr[port][0][index]) - float(flat_slack)
 
 
-def compare(corner, flat, model, crpr, bar, report):
+def compare(corner, flat, model, crpr, resets, bar, report):
     """Rows of the report and the faults of one corner."""
     faults = []
     worst = {name: (0.0, "") for name, _ in CHECKS}
@@ -73,14 +87,17 @@ def compare(corner, flat, model, crpr, bar, report):
                 continue
             difference = float(model_slack) - float(flat_slack)
             gained = credit(crpr, flat_slack, port, index)
-            timed[check] += 1
-            if abs(difference) > abs(worst[check][0]):
-                worst[check] = (difference, port)
-            if gained is not None and gained > most_credit[check][0]:
-                most_credit[check] = (gained, port)
-            if abs(difference) > bar:
-                note = f"over {bar:g} ps"
-                faults.append(f"{corner} {port} {check} {difference:+.2f} ps")
+            if port in resets:
+                note = "reset, not judged"
+            else:
+                timed[check] += 1
+                if abs(difference) > abs(worst[check][0]):
+                    worst[check] = (difference, port)
+                if gained is not None and gained > most_credit[check][0]:
+                    most_credit[check] = (gained, port)
+                if abs(difference) > bar:
+                    note = f"over {bar:g} ps"
+                    faults.append(f"{corner} {port} {check} {difference:+.2f} ps")
             shown = "-" if gained is None else f"{gained:.2f}"
             report.append(f"{port:22} {check:6} {float(model_slack):10.2f} {float(flat_slack):10.2f} "
                           f"{difference:+11.2f} {shown:>9}  {note}")
@@ -96,6 +113,8 @@ def main():
                         help="the block alone and its model under the top, both without CRPR")
     parser.add_argument("--crpr", action="append", nargs=2, metavar=("NAME", "FLAT"), default=[],
                         help="the block alone with CRPR, for its credit, which is shown and not judged")
+    parser.add_argument("--resets", action="append", nargs=2, metavar=("NAME", "FILE"), default=[],
+                        help="reset ports that the flat run found")
     parser.add_argument("--exceptions", action="append", nargs=2, metavar=("MODE", "FILE"), default=[])
     parser.add_argument("--bar", type=float, default=2.0, help="largest difference allowed, ps")
     parser.add_argument("--report", required=True)
@@ -103,11 +122,16 @@ def main():
 
     report = []
     faults = []
+    reset_lines = []
+    reset_ports = set()
     try:
         crpr = {corner: read_table(path) for corner, path in args.crpr}
+        resets = {corner: read_resets(path) for corner, path in args.resets}
         for corner, flat_path, model_path in args.corner:
+            if corner not in resets:
+                raise ValueError(f"no reset ports given for {corner}")
             found, worst, most_credit, timed = compare(corner, read_table(flat_path), read_table(model_path),
-                                                       crpr.get(corner), args.bar, report)
+                                                       crpr.get(corner), resets[corner], args.bar, report)
             faults += found
             for check, index in CHECKS:
                 difference, port = worst[check]
@@ -120,9 +144,25 @@ def main():
                     line += f"; CRPR credit of the block alone at most {gained:.2f} ps, at {where or '-'}"
                 print(line)
 
+            # Reset ports
+            for port, (exception, delay, pins) in sorted(resets[corner].items()):
+                if exception == "-":
+                    faults.append(f"{corner} {port} reaches {' '.join(pins)} without a max-delay exception "
+                                  f"with -ignore_clock_latency")
+                    continue
+                line = (f"{corner} {port}: bounded by the max-delay exception with -ignore_clock_latency at "
+                        f"{exception}, which the model does not carry, so the top must bound the wire up to the "
+                        f"pin. The block adds {delay:.2f} ps from the pin to {' '.join(pins)}.")
+                reset_lines.append(line)
+                reset_ports.add(port)
+                print(f"check_port_timing: not judged: {line}")
         exceptions = [(mode, read_exceptions(path)) for mode, path in args.exceptions]
     except (OSError, ValueError) as error:
         sys.exit(f"check_port_timing: FAIL {error}")
+
+    if reset_lines:
+        report.append("\nReset ports, not judged against the bar\n")
+        report += reset_lines
 
     # ------------------------------------------------------------------------
     # Exceptions that the timing models leave out
@@ -155,7 +195,8 @@ def main():
             print(f"check_port_timing: FAIL {len(over)} port checks over {args.bar:g} ps, "
                   f"the largest: {'; '.join(largest[:6])}")
         sys.exit(1)
-    print(f"check_port_timing: PASS, every port within {args.bar:g} ps without CRPR")
+    print(f"check_port_timing: PASS, every port within {args.bar:g} ps without CRPR, "
+          f"{len(reset_ports)} reset ports listed apart")
 
 
 if __name__ == "__main__":

@@ -147,6 +147,54 @@ foreach port [get_ports *] {
 close $channel
 
 #------------------------------------------------------------------------------
+# Reset ports
+#------------------------------------------------------------------------------
+# A reset port is an input that reaches an asynchronous register pin. Its
+# bound is found again in the SDC as a max-delay exception with
+# -ignore_clock_latency and -from alone, which no model arc can carry, and
+# its own delay is taken from the port to the synchronizer.
+if {![info exists ::env(MODEL)]} {
+    set bounded {}
+    set source [open $sdc]
+    set number 0
+    foreach line [split [read $source] \n] {
+        incr number
+        if {[lindex [split [string trim $line]] 0] ne "set_max_delay"} continue
+        if {[string index [string trimright $line] end] eq "\\"} {
+            error "port_timing: $sdc:$number: exception over several lines"
+        }
+        if {![regexp -- {-ignore_clock_latency\M} $line] || [regexp -- {-(through|to)\M} $line]} continue
+        if {![regexp -- {-from\s+\[(get_ports\s[^\]]*)\]} $line -> objects]} continue
+        foreach port [eval $objects] {
+            dict lappend bounded [get_full_name $port] "[file tail $sdc]:$number"
+        }
+    }
+    close $source
+
+    set async [all_registers -async_pins]
+    if {![llength $async]} {
+        error "port_timing: no register has an asynchronous pin"
+    }
+    set channel [open $out.resets w]
+    foreach port [get_ports *] {
+        if {[get_property $port direction] ne "input"} continue
+        set name   [get_full_name $port]
+        set delays {}
+        set ends   {}
+        foreach path [find_timing_paths -unconstrained -path_delay max -from $port -to $async \
+                          -group_path_count 1000 -endpoint_path_count 1] {
+            set points [get_property $path points]
+            lappend delays [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
+            lappend ends [get_full_name [get_property $path endpoint]]
+        }
+        if {![llength $ends]} continue
+        set exception [expr {[dict exists $bounded $name] ? [join [dict get $bounded $name] ,] : "-"}]
+        puts $channel [join [list $name $exception [format %.2f [tcl::mathfunc::max {*}$delays]] [join [lsort $ends]]] "\t"]
+    }
+    close $channel
+}
+
+#------------------------------------------------------------------------------
 # Exceptions that a timing model leaves out
 #------------------------------------------------------------------------------
 # Each exception with -through or -to is found again with its own -from,
