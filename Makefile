@@ -157,7 +157,7 @@ FLAT_TIMING   = NETLIST=$(BUILD)/final.v SPEF=$(BUILD)/final.spef $(PORT_TIMING)
 MODEL_TIMING  = SDC=$(FUNC_SDC) WRAPPER=$(VIEW_TOP) $(PORT_TIMING)
 ABSTRACT_RUN  = $(PNR) $(PNR_ARGS) scripts/abstract_facts.tcl
 
-check-views: $(VIEW_FILES)
+check-views: $(BUILD)/final.odb $(VIEW_FILES)
 	@rm -rf $(VIEW_CHECK) && mkdir -p $(VIEW_CHECK)/fault
 	@sed -e 's/^#\(LAYER OVERLAP\)$$/\1/' -e 's/^#\(  TYPE OVERLAP ;\)$$/\1/' -e 's/^#\(END OVERLAP\)$$/\1/' \
 	    $(KIT_TECH_LEF) > $(OVERLAP_LEF)
@@ -420,4 +420,5 @@ signoff: final views
 	$(SIGNOFF) run signoff/nemours_bc.toml -j $(SIGNOFF_J) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory check-lanes check-clocks path-report scan-sim xcheck check-floorplan || status=1; \
 	$(MAKE) --no-print-directory check-depth DEPTH_NETLIST=$(BUILD)/final.v || status=1; \
+	$(MAKE) --no-print-directory check-views || status=1; \
 	exit $$status
