@@ -88,7 +88,20 @@ shift  ``pclk`` to ``clk``, the same                       The same, and a top t
                                                            must give ``scan_en`` the same bound.
 =====  ==================================================  ==================================================
 
-The exceptions on ``rst_n`` and ``presetn`` have ``-from`` alone and are kept,
-but a model counts their arcs from its clock pin. At the top the slack against
-the bound of one ``clk`` period without clock latency therefore reads larger by
-the clock latency of the reset synchronizer.
+The resets ``rst_n`` and ``presetn`` are bounded to one ``clk`` period
+(937.5 ps) by a max-delay exception with ``-ignore_clock_latency``, which no
+arc of a timing model can carry. Their slack under the top is therefore not
+compared with the block's. The top must bound each reset wire up to the block
+pin, and leave for the block the delay from the pin to its synchronizer that
+is given in the following table. The delays were taken on the routed block
+with the budget's driving cell, whose own delay is left out.
+
+=========  ==============================================  ========  ========
+Pin        Synchronizer flops                              SS, ps    FF, ps
+=========  ==============================================  ========  ========
+rst_n      ``u_core_reset.u_stage0`` and ``u_stage1``      90.1      45.5
+presetn    ``u_apb_reset.u_stage0`` and ``u_stage1``       43.9      22.2
+=========  ==============================================  ========  ========
+
+``make check-views`` fails on any input that reaches an asynchronous register
+pin without such an exception.
