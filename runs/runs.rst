@@ -38,4 +38,5 @@ The runs that changed the plan or the flow have a record of their own:
 - ``first_layout.rst``: the first layout through placement and the first
   routed layout with its sign-off groups.
 - ``views_check.rst``: the hand-off views at a one-instance top, the clock
-  arrival that the port budgets count from, and what stays over the bar.
+  arrival that the port budgets count from, the comparison without CRPR and
+  the resets listed apart.
