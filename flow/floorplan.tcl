@@ -189,9 +189,17 @@ for {set bit 0} {$bit < 64} {incr bit} {
 set low  [expr {$die_h * $sample_pin_low + 1.0}]
 set high [expr {$die_h * $sample_pin_high - 1.0}]
 set step [expr {($high - $low) / ([llength $sample_ports] - 1)}]
+# Each pin ends 72 nm short of the notch edge, because the top's router
+# enters from the notch and can't reach a pin behind the block's wires. The
+# gap is M4's spacing to a wide shape (the notch's obstruction), and is too
+# narrow for any wire of the block.
+set pin_width  [expr {double([[$tech findLayer $hor_pin_layer] getWidth]) / $dbu}]
+set pin_length [expr {3.5 * $pin_width}]
+set pin_gap    0.072
 set y $low
 foreach port $sample_ports {
-    place_pin -pin_name $port -layer $hor_pin_layer -location [list [expr {$notch_x - 0.5}] $y]
+    place_pin -pin_name $port -layer $hor_pin_layer -pin_size [list $pin_length $pin_width] \
+        -location [list [expr {$notch_x - $pin_gap - $pin_length / 2}] $y]
     set y [expr {$y + $step}]
 }
 

@@ -202,7 +202,9 @@ foreach macro $macros {
         set south_row_west [expr {min($south_row_west, [$box xMin])}]
     }
 }
-set edge [expr {round(1.0 * $dbu)}]
+# A pin must end within 100 nm of its edge, too little for a wire with its
+# spacing, or the block's wires can lie between it and the top's router
+set edge [expr {round(0.100 * $dbu)}]
 set problems {}
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} continue
