@@ -6,6 +6,28 @@ read_stage 6_stitch
 
 estimate_parasitics -placement
 buffer_ports
+
+# Each port meets its logic through one buffer. Repair later took a port's
+# only buffer away and joined its loads to the port, so every port net is
+# now held as it is, and hold buffers go behind the port buffer.
+set block [ord::get_db_block]
+set port_nets {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$net getSigType] ne "SIGNAL" || [llength [get_clocks -quiet [$bterm getName]]]} continue
+    set cells [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]
+    # Unread inputs and tied outputs have nothing to hold, and the test
+    # enables, held by case analysis, get no port buffer
+    if {[llength $cells] == 0 || ([llength $cells] == 1 && [string match TIE* [lindex $cells 0]])} continue
+    if {[$bterm getName] in {scan_en scan_mode}} continue
+    if {[llength $cells] != 1 || ![string match BUF* [lindex $cells 0]]} {
+        error "detail_place: port [$bterm getName] meets [join $cells {, }], not one buffer"
+    }
+    lappend port_nets [$net getName]
+}
+set_dont_touch [get_nets $port_nets]
+puts "detail_place: [llength $port_nets] port nets held, each with one buffer"
+
 repair_design
 
 # The chains load every flip-flop output; sizing and buffering win that back
