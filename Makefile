@@ -16,7 +16,7 @@ CHECK_STAGE ?= 7_dplace
 
 export RESULT_DIR := $(BUILD)
 
-.PHONY: all synth floorplan pdn scan_swap gplace stitch place cts route eco final views check-views equiv check-floorplan check-scripts check-gplace check-lanes check-clocks path-report power-sources image clean-flow FORCE
+.PHONY: all synth floorplan pdn scan_swap gplace stitch place cts route eco final views check-views equiv check-floorplan check-scripts check-gplace check-lanes check-clocks path-report lane-table power-sources image clean-flow FORCE
 
 all: place
 
@@ -304,6 +304,13 @@ path-report: $(BUILD)/final.odb
 	@! FINAL_NETLIST=$(PATH_REPORTS)/stray_cell.v OUT=$(PATH_REPORTS)/cells_fault.txt $(CELL_RUN) > $(PATH_REPORTS)/cells_fault.log 2>&1
 	@grep 'of no kind\|^path_report' $(PATH_REPORTS)/cells_fault.txt
 	@echo "path-report: the cell count failed on a netlist with a cell of no kind"
+
+# Table of the run record, from the logs of the last check-lanes
+runs/lane_slack_table.rst: $(BUILD)/lane_slack_slow.log $(BUILD)/lane_slack_fast.log scripts/lane_table.py
+	python3 scripts/lane_table.py $(BUILD)/lane_slack_slow.log $(BUILD)/lane_slack_fast.log \
+	    "the layout of commit $(shell git rev-parse --short HEAD)" > $@.new && mv $@.new $@
+
+lane-table: runs/lane_slack_table.rst
 
 # Feed points of the IR-drop check, where the chip's M8 straps cross the M7 straps
 $(BUILD)/power_sources.toml: $(BUILD)/final.odb scripts/power_sources.tcl
