@@ -164,7 +164,15 @@ module nbc_mac_array #(
     end
   end
 
-  a_pipe_depth: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  // A reset empties the pipe, so the check waits until the last address
+  // it looks back to was issued after the reset
+  logic [PIPE_DEPTH-2:0] reset_recent;
+
+  always_ff @(posedge clk) begin
+    reset_recent <= {reset_recent[PIPE_DEPTH-3:0], rst};
+  end
+
+  a_pipe_depth: assert property (@(posedge clk) disable iff (rst !== 1'b0 || reset_recent !== '0)
     weight_product_valid == $past(issue_weight, PIPE_DEPTH - 1));
 
 endmodule
