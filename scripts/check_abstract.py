@@ -16,7 +16,12 @@ SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
 # Pin sides as the Nemours-BC design specification (section 9) and the
 # integration notes (section 2) place them, first match wins. A pin is on its
 # side only where its shape touches that edge, because the top reaches it
-# from outside the outline.
+# from outside the outline. A sample pin may end up to NOTCH_GAP short of the
+# notch edge, which keeps its spacing to the notch's obstruction in the
+# block, only if no obstruction of its layer lies in front of it, within
+# the layer's spacing.
+NOTCH_GAP = 1000
+PIN_SPACING = 240
 SIDES = [
     ("s_axis_", "notch"),
     ("m_axis_", "south"),
@@ -83,6 +88,27 @@ def lef_text_counts(path):
     return pins, obstructions
 
 
+def lef_obstruction_boxes(path):
+    """Obstruction rectangles of each layer as written, in 0.1 nm."""
+    boxes = collections.defaultdict(list)
+    section = None
+    layer = None
+    with open(path) as text:
+        for line in text:
+            words = line.replace(";", " ").split()
+            if not words:
+                continue
+            if words[0] == "OBS":
+                section = "obs"
+            elif words[0] == "END" and len(words) == 1:
+                section = None
+            elif words[0] == "LAYER":
+                layer = words[1]
+            elif words[0] == "RECT" and section == "obs":
+                boxes[layer].append(tuple(units(word) for word in words[1:5]))
+    return boxes
+
+
 def microns(value):
     return f"{value / 10000:.4f}"
 
@@ -146,6 +172,7 @@ def main():
         lef, lef_pins = read_facts(args.lef_facts)
         db, db_pins = read_facts(args.db_facts)
         text_pins, text_obstructions = lef_text_counts(args.lef)
+        obstruction_boxes = lef_obstruction_boxes(args.lef)
         _, _, ports = netlist_ports(args.netlist)
     except (OSError, ValueError, StopIteration) as error:
         sys.exit(f"check_abstract: FAIL {error}")
@@ -249,9 +276,19 @@ def main():
         side = expected_side(name)
         for direction, use, layer, box in lef_pins[name]:
             touched = sides_touched(box, width, height, notch)
-            summary[side][(layer, " ".join(touched) or "none")] += 1
+            summary[side][(layer, "touching " + (" ".join(touched) or "none"))] += 1
             if not inside_l(box, width, height, notch):
                 problems.append(f"{name} outside the L")
+            elif side == "notch" and "notch" not in touched and 0 < notch[0] - box[2] <= NOTCH_GAP:
+                front = (box[2], box[1] - PIN_SPACING, notch[0], box[3] + PIN_SPACING)
+                blocking = [other for other in obstruction_boxes.get(layer, [])
+                            if other[0] < front[2] and other[2] > front[0] and other[1] < front[3] and other[3] > front[1]]
+                if blocking:
+                    problems.append(f"{name} on {layer}: {len(blocking)} obstructions between it and the notch edge, "
+                                    f"such as ({microns(blocking[0][0])}, {microns(blocking[0][1])})")
+                else:
+                    summary[side][(layer, f"within {microns(NOTCH_GAP)} um of it, clear")] += 1
+                    summary[side][(layer, "touching " + (" ".join(touched) or "none"))] -= 1
             elif side not in touched:
                 if side == "notch":
                     gap = microns(notch[0] - box[2])
@@ -260,9 +297,10 @@ def main():
                 problems.append(f"{name} on {layer} at ({microns(box[0])}, {microns(box[1])}), "
                                 f"{gap} um from the {side} edge")
     for side, counts in summary.items():
-        found = ", ".join(f"{count} on {layer} touching {touched}" for (layer, touched), count in sorted(counts.items()))
+        found = ", ".join(f"{count} on {layer} {touched}" for (layer, touched), count in sorted(counts.items())
+                          if count)
         print(f"check_abstract: pins of the {side} edge: {found}")
-    verdict("every signal pin touches its edge", problems)
+    verdict("every signal pin touches its edge, or faces the notch edge with nothing in between", problems)
 
     if verdict.failed:
         print(f"check_abstract: FAIL, checks failed: {verdict.failed}")
