@@ -423,6 +423,7 @@ module nbc_tb;
   // =========================================================================
 
   realtime     apb_free          = -1.0;
+  bit          apb_master_held   = 1'b0;
   realtime     presetn_rise_time = 0;
   int          apb_transfers     = 0;
   int          apb_low_edges     = 0;
@@ -450,7 +451,7 @@ module nbc_tb;
   bit          bus_write   = 1'b0;
 
   always @(posedge pclk) begin
-    if (!presetn) begin
+    if (!presetn && !apb_master_held) begin
       bus_waits = 0;
     end else if (apb_checks_on) begin
       if (apb_pready && !(apb_psel && apb_penable))
@@ -497,14 +498,14 @@ module nbc_tb;
     aborted = 1'b0;
     waits   = 0;
     @(posedge pclk);
-    if (!presetn) begin
+    if (!presetn && !apb_master_held) begin
       aborted = 1'b1;
     end else begin
       #(APB_DRIVE_NS);
       apb_penable = 1'b1;
       forever begin
         @(posedge pclk);
-        if (!presetn) begin
+        if (!presetn && !apb_master_held) begin
           aborted = 1'b1;
           break;
         end
@@ -1133,10 +1134,98 @@ module nbc_tb;
       check_idle_rows();
     end
     row_check(4, 236);
+    held_across_apb_reset();
 
     // the rest of the input once ENABLE is set again
     set_enable(1'b1);
     finish_run();
+  endtask
+
+  // A master outside the APB reset keeps its window access through pulses of
+  // no, one and two pclk edges that fall 1 to 6 pclk edges into it. With n
+  // such edges the APB logic is in reset on the 3rd to the (n + 4)th edge
+  // after the fall. PREADY seen up to the 3rd edge comes from before the
+  // reset, and the access completes normally. Later the reset has ended the
+  // access, and the transfer ends with PSLVERR and PRDATA 0.
+  task automatic held_across_apb_reset();
+    logic [31:0] rdata;
+    logic [31:0] data;
+    logic        error;
+    bit          aborted;
+    int          waits;
+    bit          write;
+    int          edges;
+    int          row;
+    int          seen;
+    bit          is_old;
+    bit          is_new;
+    logic [15:0] address;
+    realtime     fall;
+    string       outcome;
+    string       kind;
+
+    for (int k = 0; k < 12; k++) begin
+      write = k % 2;
+      kind  = "read";
+      if (write) kind = "write";
+      edges = k % 3;
+      row   = 240 + k;
+      if (write) begin
+        for (int w = 0; w < 7; w++) window_write(window_address(4, row, w), pattern(9, row * 8 + w));
+        address = window_address(4, row, 7);
+      end else begin
+        address = window_address(0, 3 * k + 1, k % 8);
+      end
+
+      @(posedge pclk);
+      #(APB_DRIVE_NS);
+      apb_free        = $realtime;
+      apb_master_held = 1'b1;
+      fork
+        apb_transfer(write, address, pattern(9, row * 8 + 7), rdata, error, aborted, waits);
+        begin
+          repeat (1 + k / 2) @(posedge pclk);
+          #((0.2 + 0.05 * k) * pclk_period_ns) presetn = 1'b0;
+          fall             = $realtime;
+          ctrl_enable      = 1'b0;
+          ctrl_change_time = $realtime;
+          #((edges + (0.8 - 0.05 * k) / 2.0) * pclk_period_ns) presetn = 1'b1;
+          presetn_rise_time = $realtime;
+        end
+      join
+      apb_master_held = 1'b0;
+
+      // edge of the fall on which the master saw PREADY, 0 before the fall
+      seen = (apb_free - APB_DRIVE_NS < fall) ? 0 : int'($ceil((apb_free - APB_DRIVE_NS - fall) / pclk_period_ns));
+      if (seen >= 4 && seen <= edges + 5)
+        fail($sformatf("PREADY high on pclk edge %0d after an APB reset fell, low on %0d", seen, edges));
+      if (seen <= 3 && error !== 1'b0)
+        fail($sformatf("window %s at 0x%04h ended with PSLVERR before the APB reset acted", kind, address));
+      if (seen <= 3 && !write && window_known[address[15:2]] && rdata !== window_shadow[address[15:2]])
+        fail($sformatf("window read at 0x%04h: expected 0x%08h, seen 0x%08h", address, window_shadow[address[15:2]], rdata));
+      if (seen > 3 && (error !== 1'b1 || rdata !== 32'h0))
+        fail($sformatf("window %s at 0x%04h held across an APB reset ended with PSLVERR=%0d PRDATA=0x%08h on pclk edge %0d, expected PSLVERR and 0",
+                       kind, address, error, rdata, seen));
+      outcome = transfer_end(aborted, error);
+
+      if (write) begin
+        is_old = 1'b1;
+        is_new = 1'b1;
+        for (int w = 0; w < 8; w++) begin
+          apb_read(window_address(4, row, w), 1'b0, data);
+          if (data !== window_shadow[(4 * 256 + row) * 8 + w]) is_old = 1'b0;
+          if (data !== (w < 7 ? staging_shadow[w] : pattern(9, row * 8 + 7))) is_new = 1'b0;
+        end
+        if (!is_old && !is_new) fail($sformatf("row %0d of bank 4 holds neither its old nor its new data", row));
+        if (!error && !is_new) fail($sformatf("write to row %0d completed without effect", row));
+        if (is_new) shadow_store(address, pattern(9, row * 8 + 7));
+        outcome = {outcome, ", row ", row_state(is_old, is_new)};
+      end
+      $display("%s: %s held across a %0d-edge APB reset %0d pclk into it %s on edge %0d after the fall",
+               run_name, kind, edges, 1 + k / 2, outcome, seen);
+      check_ctrl(32'h0);
+      wait_stopped(200);
+    end
   endtask
 
   // -------------------------------------------------------------------------
