@@ -225,7 +225,7 @@ KIT_CELLS   := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SRAM_MODELS := tb/models/fakeram7_256x256.sv tb/models/fakeram7_64x256.sv
 RTL_CELLS   := $(SIM_LIBRARY) $(KIT_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(SIM_LIBRARY) $(KIT_CELLS)/asap7sc7p5t_AO_RVT_TT_201020.v
 
-.PHONY: check-model function early xcheck scan-sim check-depth ci signoff
+.PHONY: check-model function early xcheck bench-faults scan-sim check-depth ci signoff
 
 check-model:
 	python3 tests/check_model.py
@@ -252,6 +252,21 @@ xcheck:
 	@cd build/xcheck/fault && ! $(XCHECK_RUN) > run.log 2>&1
 	@grep "XCHECK FAIL" build/xcheck/fault/run.log
 	@echo "xcheck: passed, and failed on the planted fault"
+
+#------------------------------------------------------------------------------
+# Testbench reset rule on a planted fault
+#------------------------------------------------------------------------------
+# The core_reset run, with its long reset and short pulses, must fail on a
+# copy whose reset synchronizer has one stage too many
+BENCH_FAULTS = build/bench_faults
+BENCH_RUN    = $(SIM) $(SIM_ARGS) $(RTL_FILES) $(SRAM_MODELS) $(RTL_CELLS) tb/nbc_tb.sv $(SIM_TOP) nbc_tb
+
+bench-faults:
+	@rm -rf $(BENCH_FAULTS) && mkdir -p $(BENCH_FAULTS)/tests && cp -r rtl tb $(BENCH_FAULTS)/ && cp -r tests/cases $(BENCH_FAULTS)/tests/
+	@cd $(BENCH_FAULTS) && patch -p1 -s < $(CURDIR)/tests/faults/reset_sync_late.patch
+	@cd $(BENCH_FAULTS) && ! $(BENCH_RUN) +test=core_reset +pclk_ns=2.5 > run.log 2>&1
+	@grep "BENCH FAIL core_reset: .* while the core is in reset" $(BENCH_FAULTS)/run.log
+	@echo "bench-faults: the reset rule failed on the late reset synchronizer"
 
 #------------------------------------------------------------------------------
 # Scan shift through every chain of the final netlist
@@ -283,7 +298,7 @@ check-depth: $(DEPTH_NETLIST)
 #------------------------------------------------------------------------------
 # Checks of every landing
 #------------------------------------------------------------------------------
-CI_STEPS := check-model function gplace early place check-floorplan check-scripts check-gplace xcheck check-depth
+CI_STEPS := check-model function gplace early place check-floorplan check-scripts check-gplace xcheck bench-faults check-depth
 
 ci:
 	@passed=0; failed=0; \

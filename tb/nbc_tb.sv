@@ -18,6 +18,7 @@ module nbc_tb;
   localparam int          MARKER_TIMEOUT  = 20000;
   localparam int          DRIP_CYCLES     = 200;
   localparam int          T2_HOLD_CYCLES  = 6000;
+  localparam int          STARVE_CYCLES   = 600;
   localparam real         APB_DRIVE_NS    = 0.1;
   localparam logic [15:0] CTRL_ADDR       = 16'hC000;
   localparam logic [15:0] STATUS_ADDR     = 16'hC004;
@@ -238,6 +239,7 @@ module nbc_tb;
   int           sink_stretch_left  = 0;
   bit           sink_stretch_high  = 1'b1;
   int           sink_allowance     = 0;
+  bit           sink_hold_ready    = 1'b0;
   int           beats_checked      = 0;
   int           chunks_checked     = 0;
   int           markers_seen       = 0;
@@ -248,28 +250,25 @@ module nbc_tb;
   logic         m_prev_ready       = 1'b0;
   output_beat_t m_prev_beat        = '0;
 
-  // Core reset edges, counted on clk
-  int core_low_edges  = 0;
-  int core_high_edges = 0;
-  int core_last_low   = 0;
+  // Core reset pulses, counted in clk edges from the fall of rst_n
+  bit core_fall_pending = 1'b1;
+  int core_fall_edges   = 0;
+  int core_low_edges    = 0;
+  bit marker_was_owed   = 1'b1;
+  bit pulse_first_cycle = 1'b0;
 
-  // The logic behind a port enters reset two or three clk edges after rst_n
-  // falls and leaves it on the fourth edge after rst_n rises. An output comes
-  // from a register, so it first changes on the fifth edge and the monitors,
-  // which sample before the edge acts, see it from the sixth.
-  function automatic bit core_surely_in_reset();
-    return (!rst_n && core_low_edges >= 6) || (rst_n && core_high_edges <= 5 && core_last_low >= 3);
-  endfunction
+  always @(negedge rst_n) core_fall_pending = 1'b1;
 
-  // Up to the second edge after rst_n falls the outputs still come from
-  // working logic and keep the stream rules.
-  function automatic bit core_surely_working();
-    return (rst_n && core_high_edges > 6) || (!rst_n && core_low_edges <= 2);
+  // The fall of rst_n sets the synchronizer at once. With rst_n low on n clk
+  // edges, the logic is in reset on the 3rd to the (n + 4)th edge after the
+  // fall. Outputs come from registers and the monitors sample before an edge
+  // acts, so they see reset values on the 4th to the (n + 5)th edge.
+  function automatic bit core_outputs_reset();
+    return core_fall_edges >= 4 && core_fall_edges <= core_low_edges + 5;
   endfunction
 
   function automatic string core_reset_edge();
-    return rst_n ? $sformatf("clk edge %0d after rst_n rose", core_high_edges)
-                 : $sformatf("clk edge %0d after rst_n fell", core_low_edges);
+    return $sformatf("clk edge %0d after rst_n fell, low on %0d", core_fall_edges, core_low_edges);
   endfunction
 
   function automatic void take_output(input output_beat_t beat);
@@ -281,7 +280,7 @@ module nbc_tb;
       expect_queue.delete();
       return;
     end
-    if (marker_owed && rst_n)
+    if (marker_owed)
       fail($sformatf("output beat %0d: expected the reset marker tlast=1 tdata=0x20000000, seen tlast=%0d tdata=0x%08h",
                      beats_checked, beat[32], beat[31:0]));
     if (expect_queue.size() == 0)
@@ -303,9 +302,9 @@ module nbc_tb;
     transfer = m_axis_tvalid && m_axis_tready;
 
     if (core_checks_on) begin
-      if (core_surely_in_reset() && m_axis_tvalid)
+      if (core_outputs_reset() && m_axis_tvalid)
         fail($sformatf("m_axis TVALID high while the core is in reset (%s)", core_reset_edge()));
-      if (core_surely_working() && m_prev_valid && !m_prev_ready) begin
+      if (!core_outputs_reset() && m_prev_valid && !m_prev_ready) begin
         if (!m_axis_tvalid)
           fail($sformatf("m_axis TVALID dropped without a transfer (beat %0d, %s)", beats_checked, core_reset_edge()));
         else if ({m_axis_tlast, m_axis_tdata} !== m_prev_beat)
@@ -313,7 +312,9 @@ module nbc_tb;
                          m_prev_beat[32], m_prev_beat[31:0], m_axis_tlast, m_axis_tdata));
       end
       if (transfer) take_output({m_axis_tlast, m_axis_tdata});
-      if (!rst_n) marker_owed = 1'b1;
+
+      // beats taken up to the first edge in reset belong to the dropped chunk
+      if (core_fall_edges == 3) marker_owed = 1'b1;
     end
 
     burst = transfer ? burst + 1 : 0;
@@ -338,7 +339,7 @@ module nbc_tb;
         ready = sink_stretch_high;
       end
     endcase
-    m_axis_tready <= core_checks_on && ready;
+    m_axis_tready <= core_checks_on && (ready || sink_hold_ready);
   endfunction
 
   function automatic void source_step();
@@ -348,11 +349,11 @@ module nbc_tb;
     accepted = s_axis_tvalid && s_axis_tready;
 
     if (core_checks_on) begin
-      if (core_surely_in_reset() && s_axis_tready)
+      if (core_outputs_reset() && s_axis_tready)
         fail($sformatf("s_axis TREADY high while the core is in reset (%s)", core_reset_edge()));
-      if (marker_owed && s_axis_tready && (rst_n || core_low_edges >= 5))
-        fail("s_axis TREADY high before the reset marker was accepted");
-      if (!source_in_chunk && enable_low_settled() && rst_n && core_high_edges > 6 && s_axis_tready)
+      if (marker_was_owed && s_axis_tready)
+        fail($sformatf("s_axis TREADY high before the reset marker was accepted (%s)", core_reset_edge()));
+      if (!source_in_chunk && enable_low_settled() && s_axis_tready)
         fail("s_axis TREADY high while a header is expected and ENABLE is 0");
     end
 
@@ -369,7 +370,7 @@ module nbc_tb;
         junk_dropped++;
       end
     end
-    if (!rst_n) source_in_chunk = 1'b0;
+    if (core_fall_edges == 3) source_in_chunk = 1'b0;
 
     if (!s_axis_tvalid || accepted) begin
       present = 1'b0;
@@ -400,15 +401,24 @@ module nbc_tb;
   endfunction
 
   always @(posedge clk) begin
-    if (rst_n) begin
-      if (core_high_edges == 0) core_last_low = core_low_edges;
-      core_high_edges++;
-      core_low_edges = 0;
-    end else begin
-      core_low_edges++;
-      core_high_edges = 0;
+    if (core_fall_pending) begin
+      core_fall_pending = 1'b0;
+      core_fall_edges   = 0;
+      core_low_edges    = 0;
+    end
+    core_fall_edges++;
+    if (!rst_n) core_low_edges++;
+
+    // A run asks for a sample beat and a ready sink in the first cycle after
+    // a pulse, which the design samples on the (n + 5)th edge.
+    if (pulse_first_cycle && core_fall_edges == core_low_edges + 5) begin
+      pulse_first_cycle = 1'b0;
+      if (!(s_axis_tvalid && m_axis_tready))
+        fail($sformatf("no sample beat offered or sink not ready in the first cycle after the reset (%s)",
+                       core_reset_edge()));
     end
 
+    marker_was_owed = marker_owed;
     sink_step();
     source_step();
 
@@ -817,6 +827,21 @@ module nbc_tb;
     rst_n = 1'b1;
   endtask
 
+  // Pulse on rst_n that falls a fraction phase of a clk period after an edge
+  // and is low on exactly edges clk edges. A starved source resumes at the
+  // fall, and the sink is held ready from the fall until the marker is taken.
+  task automatic clk_edge_pulse(input int edges, input real phase);
+    @(posedge clk);
+    #(phase * clk_period_ns);
+    source_idle       = 0;
+    sink_hold_ready   = 1'b1;
+    pulse_first_cycle = 1'b1;
+    core_reset_pulse((edges + (1.0 - phase) / 2.0) * clk_period_ns);
+    wait_clk(2);
+    if (core_low_edges != edges)
+      fail($sformatf("pulse meant for %0d clk edges was low on %0d", edges, core_low_edges));
+  endtask
+
   // =========================================================================
   // Runs
   // =========================================================================
@@ -948,6 +973,64 @@ module nbc_tb;
     return {2'b00, last, 1'b0, 16'(next_random(test_rng)), next_random(test_rng), next_random(test_rng)};
   endfunction
 
+  // Pulses of no, one and two clk edges while a workload chunk goes in. For
+  // odd ones the bases of the T = 2 chunk before it wait in the FIFO, with
+  // m_axis low up to the fall. The source offers the next beat through the
+  // reset, and the T = 1 chunk queued behind must come out exact.
+  //
+  // The source is starved before each fall until the lanes have run dry. The
+  // lanes' assertion a_pipe_depth compares with the issue four cycles back,
+  // across a reset of four edges or fewer, and fires when such a pulse cuts
+  // off weights in flight.
+  task automatic short_pulses_in_traffic();
+    int           widths [6] = '{0, 1, 2, 0, 1, 2};
+    real          phases [6] = '{0.15, 0.62, 0.38, 0.74, 0.27, 0.86};
+    int           markers;
+    int           taken;
+    int           target;
+    output_beat_t t1_expect [$];
+    input_beat_t  t1_beats [$];
+
+    read_case("t1");
+    t1_expect = case_expect;
+    t1_beats  = case_beats;
+
+    foreach (widths[i]) begin
+      markers = markers_seen;
+      taken   = beats_checked;
+      target  = source_accepted + 9;
+      if (i % 2) begin
+        sink_mode      = SINK_ALLOW;
+        sink_allowance = 0;
+        read_case("t2");
+        send_case();
+        target += case_beats.size();
+      end else begin
+        sink_mode          = SINK_RANDOM;
+        sink_ready_percent = 70;
+      end
+      read_case("workload");
+      send_expect(0, expect_group_start(1));
+      send_beats(0, beat_group_start(1));
+      foreach (t1_beats[b]) source_queue.push_back(t1_beats[b]);
+      while (source_accepted < target) @(posedge clk);
+      source_idle = STARVE_CYCLES;
+      wait_clk(STARVE_CYCLES / 2);
+      if (i % 2 && !m_axis_tvalid) fail("no base waiting on m_axis before the pulse");
+
+      clk_edge_pulse(widths[i], phases[i]);
+      wait_markers(markers + 1);
+      taken = beats_checked - taken;
+      sink_hold_ready    = 1'b0;
+      sink_mode          = SINK_RANDOM;
+      sink_ready_percent = 70;
+      foreach (t1_expect[b]) expect_queue.push_back(t1_expect[b]);
+      wait_drained();
+      $display("%s: %0d-edge pulse %0.2f clk after an edge, %0d beats out before the marker, T = 1 chunk exact",
+               run_name, widths[i], phases[i], taken);
+    end
+  endtask
+
   task automatic run_core_reset();
     int          waited;
     int          queued;
@@ -1028,6 +1111,7 @@ module nbc_tb;
     read_case("reset_after");
     send_case();
     wait_drained();
+    short_pulses_in_traffic();
 
     // weights kept, and nothing written while the reset was on
     set_enable(1'b0);
