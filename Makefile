@@ -264,7 +264,7 @@ BENCH_RUN    = $(SIM) $(SIM_ARGS) $(RTL_FILES) $(SRAM_MODELS) $(RTL_CELLS) tb/nb
 bench-faults:
 	@rm -rf $(BENCH_FAULTS) && mkdir -p $(BENCH_FAULTS)/tests && cp -r rtl tb $(BENCH_FAULTS)/ && cp -r tests/cases $(BENCH_FAULTS)/tests/
 	@cd $(BENCH_FAULTS) && patch -p1 -s < $(CURDIR)/tests/faults/reset_sync_late.patch
-	@cd $(BENCH_FAULTS) && ! $(BENCH_RUN) +test=core_reset +pclk_ns=2.5 > run.log 2>&1
+	@cd $(BENCH_FAULTS) && ! $(BENCH_RUN) +test=core_reset +pclk_ns=2.5 +load_pclk=clk > run.log 2>&1
 	@grep "BENCH FAIL core_reset: .* while the core is in reset" $(BENCH_FAULTS)/run.log
 	@echo "bench-faults: the reset rule failed on the late reset synchronizer"
 

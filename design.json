@@ -54,16 +54,16 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +pclk_ns=2.5",
-      "+test=random +seed=1 +pclk_ns=2.5",
-      "+test=random +seed=2 +pclk_ns=2.5",
-      "+test=t256 +pclk_ns=2.5",
-      "+test=short +pclk_ns=2.5",
-      "+test=framing +pclk_ns=2.5",
-      "+test=backpressure +pclk_ns=2.5",
-      "+test=core_reset +pclk_ns=2.5",
-      "+test=apb_reset +pclk_ns=2.5",
-      "+test=apb +pclk_ns=2.5",
+      "+test=workload +pclk_ns=2.5 +load_pclk=clk",
+      "+test=random +seed=1 +pclk_ns=2.5 +load_pclk=clk",
+      "+test=random +seed=2 +pclk_ns=2.5 +load_pclk=clk",
+      "+test=t256 +pclk_ns=2.5 +load_pclk=clk",
+      "+test=short +pclk_ns=2.5 +load_pclk=clk",
+      "+test=framing +pclk_ns=2.5 +load_pclk=clk",
+      "+test=backpressure +pclk_ns=2.5 +load_pclk=clk",
+      "+test=core_reset +pclk_ns=2.5 +load_pclk=clk",
+      "+test=apb_reset +pclk_ns=2.5 +load_pclk=clk",
+      "+test=apb +pclk_ns=2.5 +load_pclk=clk",
       "+test=short_core_reset"
     ]
   },

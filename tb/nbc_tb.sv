@@ -47,11 +47,29 @@ module nbc_tb;
     forever #(clk_period_ns / 2.0) clk = ~clk;
   end
 
-  // pclk starts on an odd offset so that its edges walk across those of clk
+  // pclk starts on an odd offset so that its edges walk across those of clk.
+  // While pclk_follows_clk is set it is the inverse of clk instead, which
+  // adds no events of its own to the simulation; the guard keeps every phase
+  // at least 0.4 clk periods long when it starts or stops following.
+  bit      pclk_follows_clk = 1'b0;
+  realtime pclk_edge_time   = 0;
+
   initial begin
     if (!$value$plusargs("pclk_ns=%f", pclk_period_ns)) pclk_period_ns = 10.0;
     #3.217;
-    forever #(pclk_period_ns / 2.0) pclk = ~pclk;
+    forever begin
+      if (pclk_follows_clk) begin
+        @(clk);
+        if (pclk === clk && $realtime - pclk_edge_time > 0.4 * clk_period_ns) begin
+          pclk = ~pclk;
+          pclk_edge_time = $realtime;
+        end
+      end else begin
+        #(pclk_period_ns / 2.0);
+        pclk = ~pclk;
+        pclk_edge_time = $realtime;
+      end
+    end
   end
 
   // =========================================================================
@@ -739,12 +757,15 @@ module nbc_tb;
     else apb_read(address, 1'b1, rdata);
   endtask
 
+  // With +load_pclk=clk the image goes in with pclk following clk, which
+  // takes about half the simulation time of a load at 2.5 ns.
   task automatic load_image();
     int count;
     image_mem[0] = '0;
     $readmemh({case_dir, "image.hex"}, image_mem);
     count = int'(image_mem[0]);
     if (count <= 0 || count >= IMAGE_DEPTH) fail($sformatf("cannot read %simage.hex", case_dir));
+    pclk_follows_clk = $test$plusargs("load_pclk=clk");
     for (int i = 1; i <= count; i++) begin
       logic [31:0] rdata;
       logic        error;
@@ -755,6 +776,7 @@ module nbc_tb;
         fail($sformatf("image write %0d of %0d at 0x%04h ended with PSLVERR", i, count, image_mem[i][47:32]));
       shadow_store(image_mem[i][47:32], image_mem[i][31:0]);
     end
+    pclk_follows_clk = 1'b0;
     $display("%s: image loaded, %0d window writes", run_name, count);
   endtask
 
