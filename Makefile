@@ -346,7 +346,7 @@ KIT_CELLS   := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SRAM_MODELS := tb/models/fakeram7_256x256.sv tb/models/fakeram7_64x256.sv
 RTL_CELLS   := $(SIM_LIBRARY) $(KIT_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(SIM_LIBRARY) $(KIT_CELLS)/asap7sc7p5t_AO_RVT_TT_201020.v
 
-.PHONY: check-model function early xcheck bench-faults scan-sim check-depth ci signoff
+.PHONY: check-model function early power-corners xcheck bench-faults scan-sim check-depth ci signoff
 
 check-model:
 	python3 tests/check_model.py
@@ -356,6 +356,11 @@ function:
 
 early: $(BUILD)/5_gplace.odb
 	$(SIGNOFF) run signoff/nemours_bc.toml --early $(BUILD)/5_gplace.def --out build/signoff_early -j $(SIGNOFF_J)
+
+# Workload power at SS and FF for the integration notes; sign-off gives TT
+power-corners:
+	$(SIGNOFF) run signoff/power_ss.toml --only power --out build/signoff_power_ss -j $(SIGNOFF_J)
+	$(SIGNOFF) run signoff/power_ff.toml --only power --out build/signoff_power_ff -j $(SIGNOFF_J)
 
 #------------------------------------------------------------------------------
 # Four-state check of the control outputs after reset
