@@ -306,9 +306,10 @@ path-report: $(BUILD)/final.odb
 	@echo "path-report: the cell count failed on a netlist with a cell of no kind"
 
 # Table of the run record, from the logs of the last check-lanes
+LANE_TABLE_TITLE ?= the layout of commit $(shell git rev-parse --short HEAD)
 runs/lane_slack_table.rst: $(BUILD)/lane_slack_slow.log $(BUILD)/lane_slack_fast.log scripts/lane_table.py
 	python3 scripts/lane_table.py $(BUILD)/lane_slack_slow.log $(BUILD)/lane_slack_fast.log \
-	    "the layout of commit $(shell git rev-parse --short HEAD)" > $@.new && mv $@.new $@
+	    "$(LANE_TABLE_TITLE)" > $@.new && mv $@.new $@
 
 lane-table: runs/lane_slack_table.rst
 

@@ -13,9 +13,11 @@ The plan was read against the requirements by readers who had no part in
 it, with only the requirements and the plan in hand. Each fault below was
 shown with a concrete failing case. Rows R1 to R13 come from the first
 reading, rows S1 to S4 from a second one. The fix of each row is in the
-specification, and the last column names the test or run that covers it. A
-row whose test does not exist yet or does not pass is listed as open in
-``signoff/pending``.
+specification, and the last column names the test or run that covers it.
+Every row's test or run passed on commit d7a4b17: the bench runs, assertions
+and sign-off checks in the whole sign-off run record-2, the project checks
+that ``make signoff`` runs after it, and ``make check-model`` and
+``signoff --early`` in CI. No row is open.
 
 2. Findings
 ===========

@@ -9,62 +9,156 @@ Nemours-BC integration notes
 1. Views
 ========
 
-Nemours-BC is handed over as one hard block, ``nemours_bc``. The views are
-built by ``make views`` from the routed database and are listed in the
-following table.
+Nemours-BC is handed over as one hard block, ``nemours_bc``. ``make views``
+builds the views from the routed database into ``build/views``, and ``make
+check-views`` reads them as the chip's top level would (section 8). No view
+is committed. The views are listed in the following table.
 
-=====================  ============================================  ==========================================
+=====================  ============================================  ==================================================
 View                   File                                          Note
-=====================  ============================================  ==========================================
-layout                 ``build/views/nemours_bc.gds``                merged with the kit's cell and macro views
-abstract               ``build/views/nemours_bc.lef``                L outline with an OVERLAP shape
-netlist                ``build/views/nemours_bc.v``                  flat, with scan
-parasitics             ``build/views/nemours_bc.spef``               extracted from the routed database
-constraints            ``build/views/nemours_bc_func.sdc``           and ``nemours_bc_shift.sdc``
-timing models          ``build/views/nemours_bc_ss.lib``             and ``nemours_bc_ff.lib``, one corner a run
-=====================  ============================================  ==========================================
+=====================  ============================================  ==================================================
+layout                 ``nemours_bc.gds``                            merged with the kit's cells; SRAMs as empty cells
+abstract               ``nemours_bc.lef``                            the L as an OVERLAP shape, obstructions on M1 to M7
+netlist                ``nemours_bc.v``                              flat, with scan, without fill and tap cells
+parasitics             ``nemours_bc.spef``                           extracted once, for both corners
+constraints            ``nemours_bc_func.sdc``, ``_shift.sdc``       the block's own modes
+timing models          ``nemours_bc_ss.lib``, ``nemours_bc_ff.lib``  ``func`` mode, one corner in each session
+budget references      ``nemours_bc_ss_arrival.tcl``, ``_ff_``       clock arrival that the port budgets count from
+=====================  ============================================  ==================================================
 
-The SRAM macros have typical Liberty only, so the timing models rest on a
-derated typical view and are estimates for paths through the macros.
+Each timing model is written in a session that has loaded its own corner's
+libraries alone, from a copy of the ``func`` constraints without
+``set_driving_cell``. A driving cell on the clock port would otherwise be
+counted into every arc. The constraints source the sign-off command's SDC
+helper (``at_mean_arrival``), so a top that reads them needs that helper or
+the numbers of the arrival files in its place.
 
 2. Outline and pins
 ===================
 
-The block is an L. Its bounding box has a notch of 0.45 of the width and half
-the height at the north-east corner, which is left to the flow-cell readout
-controller. The block has no rows, cells, wires or grid in the notch, and the
-abstract covers only the L. The sample stream pins lie on the notch's
-vertical edge, the base-call pins on the south edge, and APB, the clocks, the
-resets and the scan pins on the west edge.
+The block is an L in a bounding box of 321.84 by 253.8 um. The notch of
+144.828 by 126.9 um, from (177.012, 126.9) to the north-east corner, is left
+to the flow-cell readout controller. The block has no rows, cells, wires or
+grid there. The abstract describes the L with two rectangles on the OVERLAP
+layer, which the kit's technology LEF carries only as a comment, so the top's
+technology LEF must enable that layer. Rows beside the notch end one site
+short of it. Each sample pin ends 72 nm short of the notch edge, which no
+wire of the block can use.
+
+Every signal pin is listed by group in the following table. Spans are the
+pin centres along the edge, in um.
+
+==========================================  =====  ==========  =====  ===============
+Pins                                        Count  Side        Layer  Span
+==========================================  =====  ==========  =====  ===============
+``s_axis_tvalid``, ``tlast``, ``tready``        3  notch edge  M4     127.9 to 128.9
+``s_axis_tuser[16:0]``                         17  notch edge  M4     129.5 to 137.7
+``s_axis_tdata[63:0]``                         64  notch edge  M4     138.3 to 170.8
+``m_axis_tdata[31:0]``                         32  south       M5     41.9 to 94.4
+``m_axis_tvalid``, ``tready``, ``tlast``        3  south       M5     93.2 to 93.8
+``scan_en``, ``scan_mode``                      2  west        M4     60.8, 103.9
+``scan_in[15:0]``, ``scan_out[15:0]``          32  west        M4     13.6 to 244.7
+``clk``, ``rst_n``                              2  west        M4     124.0 to 124.1
+``apb_*``                                      85  west        M4     134.9 to 244.9
+``pclk``, ``presetn``                           2  west        M4     143.1 to 143.2
+``VDD``, ``VSS``                                2  top         M7     straps, 10.8 um pitch
+==========================================  =====  ==========  =====  ===============
 
 3. Clocks and resets
 ====================
 
-``clk`` is shared with the chip's LPDDR4X-4266 controller and must arrive at
+``clk`` is shared with the chip's LPDDR4X-4266 controller and runs at
 937.5 ps with 30 ps of setup and 8 ps of hold uncertainty. ``pclk`` runs at
-10 ns and is asynchronous to ``clk``. Port budgets count from the mean clock
-arrival at the block's port registers. Both resets are active low and may be
-asserted asynchronously. Each is synchronized inside the block.
+10 ns and is asynchronous to ``clk``. The clock insertion delay from each pin
+to the block's registers is given in the following table, for the chip's
+clock balancing. Skew is the spread of arrivals over all registers of the
+clock.
 
-4. Power
-========
+=====  ======  ================  =========  ==========================
+Clock  Corner  Mean latency, ps  Skew, ps   SRAM clock pins, mean, ps
+=====  ======  ================  =========  ==========================
+clk    SS      336.1             20.9       266.3
+clk    FF      209.1             20.9       167.6
+pclk   SS      175.2             26.6       \-
+pclk   FF      111.3             11.7       \-
+=====  ======  ================  =========  ==========================
 
-The block's supply pins are its M7 straps (VDD and VSS). M8 and M9 belong to
-the chip. The static IR-drop limit of 3% per rail is the block's own, with
-ideal supply at the points where the chip's M8 straps cross the block's M7
-straps, taken at one pair every 30 um. The chip's own grid drop adds to it
-and must be budgeted at the top level. Each 256x256 macro is taken at 4 mW
-and the 64x256 at 1.5 mW.
+The figures come from ``make check-clocks`` in the whole run record-2
+(commit d7a4b17). The SRAM clock pins are driven 50 ps or more ahead of the registers, which
+covers the hold time of their inputs. Both resets are active low and may be
+asserted at any time. Each is synchronized inside the block, and the
+interface specification (section 5) gives what a reset of one domain does.
 
-5. Test
+4. Port budgets
+===============
+
+Port budgets count from the mean clock arrival at the block's registers, so
+a top that balances its own registers to that arrival meets them. Every
+input sees a BUFx2 driver and every output a 5 fF load. The budgets are
+listed in the following table.
+
+=====================================================  ======  =====  ===========  ============
+Ports                                                  Clock   Mode   Input delay  Output delay
+=====================================================  ======  =====  ===========  ============
+``s_axis_tdata``, ``s_axis_tuser``, ``s_axis_tlast``   clk     func   420 ps       \-
+``s_axis_tvalid``                                      clk     func   420 ps       \-
+``s_axis_tready``                                      clk     func   \-           420 ps
+``m_axis_tdata``, ``m_axis_tlast``, ``m_axis_tvalid``  clk     func   \-           375 ps
+``m_axis_tready``                                      clk     func   420 ps       \-
+``apb_*``                                              pclk    func   4.5 ns       4.5 ns
+``scan_*`` of chains 0 to 14, ``scan_en``              clk     func   420 ps       420 ps
+``scan_in[15]``, ``scan_out[15]``                      pclk    func   420 ps       420 ps
+every port but the resets                              both    shift  4.5 ns       4.5 ns
+``rst_n``, ``presetn``                                 \-      func   937.5 ps     \-
+``rst_n``, ``presetn``                                 \-      shift  10 ns        \-
+=====================================================  ======  =====  ===========  ============
+
+The reset bounds are maximum delays without clock latency (section 7).
+
+5. Power and IR drop
+====================
+
+The block's supply pins are its M7 straps (VDD and VSS, 0.544 um wide at a
+10.8 um pitch). M8 and M9 belong to the chip. The static IR-drop limit of 3%
+per rail is the block's own. It is met with ideal supply at the points where
+the chip's M8 straps cross the block's M7 straps, taken as one VDD and one
+VSS crossing every 30 um in both directions, so the chip must give at least
+that. The chip's own grid drop adds to the block's and must be budgeted at
+the top level. Each 256x256 macro is taken at 4 mW and the 64x256 at 1.5 mW.
+
+The static drop in record-2 was 0.81% on VDD and 0.85% on VSS, with feed
+points every 30 um. Power on the workload run (two 24-timestep chunks with
+the weights preloaded, 599 us) at each corner is given in the following
+table. TT is the sign-off command's own figure; SS and FF come from the same
+check run at those corners (``make power-corners``) on the same layout.
+
+======  =========  ================  ============  ==========  ==============
+Corner  Total, mW  SRAM macros, mW   Leakage, mW   Clock, mW   Source
+======  =========  ================  ============  ==========  ==============
+TT      52.9       39.0              1.4           5.2         record-2
+SS      50.8       39.0              2.1           4.2         ``power_ss``
+FF      56.9       39.0              1.4           6.9         ``power_ff``
+======  =========  ================  ============  ==========  ==============
+
+The SRAM figure is the same at every corner, because the macros have one
+typical view, so it is an estimate at SS and FF.
+
+6. Test
 =======
 
-The block has 16 scan chains, 15 on ``clk`` and one on ``pclk``, between
-``scan_in[i]`` and ``scan_out[i]``. ``scan_mode`` must be 1 during shift and
-capture and 0 in use. ``scan_en`` is the shift enable. In shift both clocks
-run at 10 ns, with 4.5 ns budgets on the scan ports.
+The block has 16 scan chains between ``scan_in[i]`` and ``scan_out[i]``:
+chains 0 to 14 on ``clk`` and chain 15 on ``pclk``. No chain crosses between
+the clocks, and each chain inverts, because the kit's scan flop has only an
+inverted output. ``scan_mode`` must be 1 during shift and capture, where it
+bypasses both reset synchronizers, and 0 in use. ``scan_en`` selects shift.
 
-6. Exceptions left out of the timing models
+In shift both clocks run at 10 ns (the ``shift`` constraints), in any phase
+to each other. In capture the crossings between ``clk`` and ``pclk`` have no
+hold check, so the pattern generator must mask every capture across the two
+clocks, or the clocks must be pulsed one at a time in capture. ``scan_en``
+must have settled before the first capture edge of either clock.
+
+7. Exceptions left out of the timing models
 ===========================================
 
 The timing models are written from the ``func`` constraints, and every
@@ -93,15 +187,49 @@ The resets ``rst_n`` and ``presetn`` are bounded to one ``clk`` period
 arc of a timing model can carry. Their slack under the top is therefore not
 compared with the block's. The top must bound each reset wire up to the block
 pin, and leave for the block the delay from the pin to its synchronizer that
-is given in the following table. The delays were taken on the routed block
-with the budget's driving cell, whose own delay is left out.
+is given in the following table. The delays were taken on the routed block of
+record-2 with the budget's driving cell, whose own delay is left out.
 
 =========  ==============================================  ========  ========
 Pin        Synchronizer flops                              SS, ps    FF, ps
 =========  ==============================================  ========  ========
-rst_n      ``u_core_reset.u_stage0`` and ``u_stage1``      90.1      45.5
-presetn    ``u_apb_reset.u_stage0`` and ``u_stage1``       43.9      22.2
+rst_n      ``u_core_reset.u_stage0`` and ``u_stage1``      80.0      41.0
+presetn    ``u_apb_reset.u_stage0`` and ``u_stage1``       40.2      20.1
 =========  ==============================================  ========  ========
 
 ``make check-views`` fails on any input that reaches an asynchronous register
 pin without such an exception.
+
+8. Checks of the views and what was not checked
+===============================================
+
+``make check-views`` reads the abstract with the kit's technology LEF and the
+OVERLAP layer enabled, and compares its outline and every pin (name, layer,
+shape and side) with the routed database and the netlist's ports. It checks
+that the GDS has ``nemours_bc`` as its top cell, the abstract's outline and a
+label on every pin. It times each model under a one-instance top with the
+port budgets, and compares every port's setup and hold slack with the block's
+own routed timing at that corner. Every port must agree within 2 ps. The
+comparison is made without common-path pessimism removal on both sides,
+because a port path at the top shares no clock path inside the block with
+the budget's reference. The block's own outputs gain up to 31 ps (SS) of
+such credit in its sign-off timing, which the top does not see. The check
+fails on a planted fault of each kind (a moved pin, a dropped arc, a reset
+without its bound, an obstruction in front of a sample pin).
+
+In record-2 the check failed on five sample inputs, ``s_axis_tdata[32]`` to
+``[36]``, whose setup slack at SS reads up to 6.4 ps larger from the SS model
+than from the routed block (2.2 ps at FF). The other 226 ports agree within
+1.5 ps. The cause is not found, so the SS model must be taken as up to 6.4 ps
+optimistic on these inputs, whose own setup slack at SS is 68 to 78 ps.
+
+The SRAM macros have a typical view only, derated by 10% at SS and FF. Every
+figure that rests on them is an estimate: paths through the macros in the
+timing models, the macros' power and the IR drop.
+
+The following were not checked: flat timing of the block inside a real chip
+top level, a timing model for ``shift`` mode (none is written), whether the
+abstract's obstructions leave a top wire room to reach each pin, antenna
+ratios of top nets that end on the block's pins (the abstract carries no
+antenna values), current density, and the block's GDS against a chip-level
+DRC deck with the readout controller in the notch.

@@ -21,12 +21,18 @@ Run             Commit   Stage reached        WNS ps    TNS    Hold ps  Overflow
 place-1         2c4facc  detailed placement   +19.6     0      \-       \-        \-         6,325
 route-1         22e50cd  GDS, layout groups   +29.5     0      +8.5     0         0          8,031
 release-1       db862d5  whole sign-off       +55.0     0      +7.2     0         0          7,977
+record-1        99631cf  whole sign-off       +41.0     0      +14.3    0         0          7,995
+record-2        d7a4b17  whole sign-off       +66.2     0      +11.1    0         0          8,065
 ==============  =======  ===================  ========  =====  =======  ========  =========  ==========
 
 place-1 ran on the RTL before commit fcb561d; its WNS comes from the flow's
 own analysis with ideal clocks, and its area is that of synthesis. The
 others are the sign-off command's figures. release-1 is ``make signoff`` on a
 clean checkout; it failed ``structure``, ``crossings`` and ``record`` only.
+record-1 and record-2 are ``make signoff SIGNOFF_ARGS=--record`` on clean
+checkouts. record-1 failed ``electrical`` (one port without its buffer) and
+``record`` (its pending row), and record-2 gave SIGNOFF PASS; the project
+checks after it passed but for ``check-views`` (section 2).
 
 2. Records
 ==========
@@ -40,3 +46,8 @@ The runs that changed the plan or the flow have a record of their own:
 - ``views_check.rst``: the hand-off views at a one-instance top, the clock
   arrival that the port budgets count from, the comparison without CRPR and
   the resets listed apart.
+- ``closure.rst``: the changes from release-1 to the signed-off layout, and
+  the excerpts of record-2 (worst paths, hold margin by class, cells added
+  after synthesis).
+- ``lane_slack.rst``: each lane's accumulate-loop slack at SS and FF in
+  record-2.

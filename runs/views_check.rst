@@ -72,7 +72,7 @@ model under the top both timed without CRPR. The block is timed once more with C
 every port as the block's credit, which is not judged. Inputs that reach an
 asynchronous register pin are listed apart with their exception and their own
 delay from the pin to the synchronizer, which the integration notes give in
-section 6. Such an input without a max-delay exception with
+section 7. Such an input without a max-delay exception with
 ``-ignore_clock_latency`` fails.
 
 The worst difference of model and flat slack is given, with the count of
@@ -98,13 +98,32 @@ Nine ports have no timed path on either side: the two clocks, ``scan_en`` and
 ``scan_mode`` under case analysis, the unused ``apb_paddr[1:0]`` and the
 constant ``m_axis_tdata`` bits 27, 30 and 31.
 
-4. Open
+4. Result on the signed-off layout
+==================================
+
+The whole run record-2 (commit d7a4b17) ran the check after sign-off, on a
+layout with the sample pins 72 nm short of the notch edge and the port nets
+held. The abstract and GDS checks passed, with every sample pin clear of
+obstructions up to the edge. The port timing failed on five sample inputs::
+
+    check_port_timing: ss setup: 231 ports compared without CRPR, worst +6.42 ps
+        at s_axis_tdata[33], 5 over 2 ps; CRPR credit of the block alone at
+        most 31.09 ps, at scan_out[13]
+    check_port_timing: ff setup: 231 ports compared without CRPR, worst +2.16 ps
+        at s_axis_tdata[33], 1 over 2 ps
+    check_port_timing: FAIL 6 port checks over 2 ps, the largest: ss
+        s_axis_tdata[33] setup +6.42 ps; ss s_axis_tdata[35] setup +6.38 ps; ...
+
+The five inputs, ``s_axis_tdata[32]`` to ``[36]``, read 5.4 to 6.4 ps more
+setup slack from the SS model than from the routed block. Every other port
+agrees within 1.5 ps, hold included. Their port buffers were sized up to
+BUFx4 and BUFx6f by repair, and the worst paths of ``[33]`` and ``[34]`` end
+at the front end's counter ``to_issue``. The cause was not found; the miss stands in
+``signoff/pending`` under ``check-views``.
+
+5. Open
 =======
 
-The abstract check fails until the sample-stream pins are placed on the notch
-edge, which takes a new layout. The layout checked here predates the hold
-margins of commit ab059f8, so every figure above must be taken again on the
-next layout. ``make signoff`` now runs the check after the other project
-checks, but only a dry run from an empty build folder was made, not a whole
-run. No model is written for ``shift``, and the abstract's obstructions that
-cover every pin's own shape were seen but not checked.
+The five sample inputs above. No model is written for ``shift``. The
+abstract's obstructions also cover the pins' own shapes, which was seen but
+is not checked.
