@@ -23,6 +23,7 @@ route-1         22e50cd  GDS, layout groups   +29.5     0      +8.5     0       
 release-1       db862d5  whole sign-off       +55.0     0      +7.2     0         0          7,977
 record-1        99631cf  whole sign-off       +41.0     0      +14.3    0         0          7,995
 record-2        d7a4b17  whole sign-off       +66.2     0      +11.1    0         0          8,065
+release-2       80acd92  whole sign-off       +66.2     0      +11.1    0         0          8,065
 ==============  =======  ===================  ========  =====  =======  ========  =========  ==========
 
 place-1 ran on the RTL before commit fcb561d; its WNS comes from the flow's
@@ -32,7 +33,10 @@ clean checkout; it failed ``structure``, ``crossings`` and ``record`` only.
 record-1 and record-2 are ``make signoff SIGNOFF_ARGS=--record`` on clean
 checkouts. record-1 failed ``electrical`` (one port without its buffer) and
 ``record`` (its pending row), and record-2 gave SIGNOFF PASS; the project
-checks after it passed but for ``check-views`` (section 2).
+checks after it passed but for ``check-views`` (section 2). release-2 is
+``make signoff SIGNOFF_ARGS=--release`` on a clean checkout of the release
+commit: SIGNOFF PASS with 29 checks passed, ``record`` among them, on a final
+DEF identical to record-2's, and the same project-check results.
 
 2. Records
 ==========
