@@ -220,8 +220,13 @@ without its bound, an obstruction in front of a sample pin).
 In record-2 the check failed on five sample inputs, ``s_axis_tdata[32]`` to
 ``[36]``, whose setup slack at SS reads up to 6.4 ps larger from the SS model
 than from the routed block (2.2 ps at FF). The other 226 ports agree within
-1.5 ps. The cause is not found, so the SS model must be taken as up to 6.4 ps
-optimistic on these inputs, whose own setup slack at SS is 68 to 78 ps.
+1.5 ps. The fault lies in the written model: for ``s_axis_tdata[33]`` its
+setup arc at the smallest slews is 49.8 ps, where the session that writes it
+times the same path at 56.2 ps. Each of the five paths runs through a full
+adder's output-to-output arc (CON to SN), which the model writer may leave
+out; that is not confirmed. The SS model must therefore be taken as up to
+6.4 ps optimistic on these inputs, whose own setup slack at SS is 68 to
+78 ps.
 
 The SRAM macros have a typical view only, derated by 10% at SS and FF. Every
 figure that rests on them is an estimate: paths through the macros in the

@@ -118,8 +118,14 @@ The five inputs, ``s_axis_tdata[32]`` to ``[36]``, read 5.4 to 6.4 ps more
 setup slack from the SS model than from the routed block. Every other port
 agrees within 1.5 ps, hold included. Their port buffers were sized up to
 BUFx4 and BUFx6f by repair, and the worst paths of ``[33]`` and ``[34]`` end
-at the front end's counter ``to_issue``. The cause was not found; the miss stands in
-``signoff/pending`` under ``check-views``.
+at the front end's counter ``to_issue``. The model writer's session, with the model's own
+constraints, times the path of ``[33]`` at 56.2 ps of setup constraint
+(322.2 ps of data path, 295.7 ps of clock latency, 29.7 ps of flop setup),
+while the written arc gives 49.8 ps at its smallest slews, so the fault lies
+in the written model. Each of the five paths runs through a full adder's
+output-to-output arc (``FAx1`` CON to SN), which the writer may leave out;
+that was not confirmed. The miss stands in ``signoff/pending`` under
+``check-views``, and release-2 gave the same figures.
 
 5. Open
 =======
