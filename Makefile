@@ -185,6 +185,10 @@ check-views: $(BUILD)/final.odb $(VIEW_FILES)
 	@! python3 scripts/check_abstract.py --lef $(VIEW_CHECK)/fault/$(DESIGN).lef --lef-facts $(VIEW_CHECK)/fault/abstract.txt \
 	    --db-facts $(VIEW_CHECK)/layout.txt --netlist $(VIEWS)/$(DESIGN).v > $(VIEW_CHECK)/fault/check_abstract.log 2>&1
 	@grep -o 'pclk on M4 at ([0-9.]*, [0-9.]*), [0-9.]* um from the west edge' $(VIEW_CHECK)/fault/check_abstract.log
+	@python3 tests/faults/abstract_pin_blocked.py $(VIEWS)/$(DESIGN).lef $(VIEW_CHECK)/fault/blocked.lef
+	@! python3 scripts/check_abstract.py --lef $(VIEW_CHECK)/fault/blocked.lef --lef-facts $(VIEW_CHECK)/abstract.txt \
+	    --db-facts $(VIEW_CHECK)/layout.txt --netlist $(VIEWS)/$(DESIGN).v > $(VIEW_CHECK)/fault/check_blocked.log 2>&1
+	@grep -o 's_axis_tdata\[0\] on M4: 1 obstructions between it and the notch edge' $(VIEW_CHECK)/fault/check_blocked.log
 	@! python3 scripts/check_gds.py --gds $(VIEWS)/$(DESIGN).gds --lef-facts $(VIEW_CHECK)/fault/abstract.txt \
 	    > $(VIEW_CHECK)/fault/check_gds.log 2>&1
 	@grep -o 'pins without a label on their shape, 1: pclk' $(VIEW_CHECK)/fault/check_gds.log

@@ -1,3 +1,4 @@
+# deliberate test bug: every RVT cell of the placed DEF becomes its SLVT twin.
 # ==============================================================================
 # slvt_everywhere.py: planted fault for vt_share.py
 # ==============================================================================
