@@ -104,7 +104,9 @@ constant ``m_axis_tdata`` bits 27, 30 and 31.
 The whole run record-2 (commit d7a4b17) ran the check after sign-off, on a
 layout with the sample pins 72 nm short of the notch edge and the port nets
 held. The abstract and GDS checks passed, with every sample pin clear of
-obstructions up to the edge. The port timing failed on five sample inputs::
+obstructions up to the edge. An M4 obstruction planted between
+``s_axis_tdata[0]`` and the notch edge fails the abstract check (a fault run
+of the target since commit 3167669). The port timing failed on five sample inputs::
 
     check_port_timing: ss setup: 231 ports compared without CRPR, worst +6.42 ps
         at s_axis_tdata[33], 5 over 2 ps; CRPR credit of the block alone at
