@@ -16,7 +16,7 @@ CHECK_STAGE ?= 7_dplace
 
 export RESULT_DIR := $(BUILD)
 
-.PHONY: all synth floorplan pdn scan_swap gplace stitch place cts route eco final views check-views equiv check-floorplan check-scripts check-gplace check-lanes check-clocks path-report lane-table power-sources image clean-flow FORCE
+.PHONY: all synth floorplan pdn scan_swap gplace stitch place cts route eco final views check-views probe-model-arcs equiv check-floorplan check-scripts check-gplace check-lanes check-clocks path-report lane-table power-sources image clean-flow FORCE
 
 all: place
 
@@ -221,6 +221,23 @@ check-views: $(BUILD)/final.odb $(VIEW_FILES)
 	    --exceptions func $(VIEW_CHECK)/flat_ss.txt.exceptions \
 	    --exceptions shift $(VIEW_CHECK)/flat_shift_ss.txt.exceptions || status=1; \
 	exit $$status
+
+# A probe, not a check: each input's slack in the model writer's own session,
+# with the cells' output-to-output arcs timed and disabled, against a model
+# written with them disabled. Unchanged model arcs where the session's slack
+# moves show that the writer leaves those arcs out.
+ARC_PROBE := build/model_arc_probe
+
+probe-model-arcs: $(BUILD)/final.odb $(VIEW_FILES)
+	@mkdir -p $(ARC_PROBE)
+	@for corner in ss ff; do \
+	  CORNER=$$corner SDC=$(VIEWS)/$(DESIGN)_model.sdc OUT=$(ARC_PROBE)/slack_$$corner.txt MODEL_OUT=$(ARC_PROBE)/$(DESIGN)_$$corner.lib \
+	    $(PNR) $(PNR_ARGS) scripts/model_arc_probe.tcl > $(ARC_PROBE)/probe_$$corner.log 2>&1 \
+	    || { tail -5 $(ARC_PROBE)/probe_$$corner.log; exit 1; }; \
+	  grep '^model_arc_probe' $(ARC_PROBE)/probe_$$corner.log; \
+	  python3 scripts/model_arc_probe.py --slack $(ARC_PROBE)/slack_$$corner.txt \
+	    --model $(VIEWS)/$(DESIGN)_$$corner.lib --probe $(ARC_PROBE)/$(DESIGN)_$$corner.lib || exit 1; \
+	done
 
 #------------------------------------------------------------------------------
 # Equivalence of a layout netlist against the RTL

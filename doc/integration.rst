@@ -218,15 +218,32 @@ fails on a planted fault of each kind (a moved pin, a dropped arc, a reset
 without its bound, an obstruction in front of a sample pin).
 
 In record-2 the check failed on five sample inputs, ``s_axis_tdata[32]`` to
-``[36]``, whose setup slack at SS reads up to 6.4 ps larger from the SS model
-than from the routed block (2.2 ps at FF). The other 226 ports agree within
-1.5 ps. The fault lies in the written model: for ``s_axis_tdata[33]`` its
-setup arc at the smallest slews is 49.8 ps, where the session that writes it
-times the same path at 56.2 ps. Each of the five paths runs through a full
-adder's output-to-output arc (CON to SN), which the model writer may leave
-out; that is not confirmed. The SS model must therefore be taken as up to
-6.4 ps optimistic on these inputs, whose own setup slack at SS is 68 to
-78 ps.
+``[36]``, whose setup slack at SS reads 5.4 to 6.4 ps larger from the SS
+model than from the routed block (2.2 ps for ``[33]`` at FF). The other 226
+ports agree within 1.5 ps. The fault lies in the model writer, which leaves
+out the full adder's output-to-output arc (``FAx1``, CON to SN). Each of the
+five paths runs through that arc. ``make probe-model-arcs`` times every input
+in the writer's own session with those arcs timed and disabled, and writes a
+model with them disabled. Disabling them gains the five inputs 6.3 to 7.4 ps
+of setup slack at SS, yet their written setup arcs stay the same, as do
+those of ``[33]``, ``[35]`` and ``[36]`` at FF.
+
+A top that times the block with its model must take the following margin
+off the setup slack of these inputs. The figures are the differences that
+the check found in record-2, rounded up.
+
+=====================  ============  ============
+Input                  Margin at SS  Margin at FF
+=====================  ============  ============
+``s_axis_tdata[32]``   6.0 ps        0 ps
+``s_axis_tdata[33]``   6.5 ps        2.2 ps
+``s_axis_tdata[34]``   5.4 ps        0 ps
+``s_axis_tdata[35]``   6.4 ps        0.6 ps
+``s_axis_tdata[36]``   6.1 ps        0.7 ps
+=====================  ============  ============
+
+The block's own setup slack on these inputs is 68 to 78 ps at SS, so the
+margin is covered. No other cell of the design has an output-to-output arc.
 
 The SRAM macros have a typical view only, derated by 10% at SS and FF. Every
 figure that rests on them is an estimate: paths through the macros in the

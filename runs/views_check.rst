@@ -124,12 +124,49 @@ at the front end's counter ``to_issue``. The model writer's session, with the mo
 constraints, times the path of ``[33]`` at 56.2 ps of setup constraint
 (322.2 ps of data path, 295.7 ps of clock latency, 29.7 ps of flop setup),
 while the written arc gives 49.8 ps at its smallest slews, so the fault lies
-in the written model. Each of the five paths runs through a full adder's
-output-to-output arc (``FAx1`` CON to SN), which the writer may leave out;
-that was not confirmed. The miss stands in ``signoff/pending`` under
+in the written model. The miss stands in ``signoff/pending`` under
 ``check-views``, and release-2 gave the same figures.
 
-5. Open
+5. Model writer and output-to-output arcs
+=========================================
+
+Each of the five paths runs through a full adder's output-to-output arc
+(``FAx1``, CON to SN). ``make probe-model-arcs`` was run on the views and
+layout of release-2 (commit 80acd92, with the target of the commit that adds
+it). In the model writer's own session, with the model's constraints, it
+takes every input's worst setup and hold slack with the design's
+output-to-output arcs timed and then disabled, and writes a model with them
+disabled. The only such arcs in the design are CON to SN of 3,347 full
+adders. At SS::
+
+    model_arc_probe: s_axis_tdata[32] setup 87.49 -> 93.77 ps, its model arcs unchanged
+    model_arc_probe: s_axis_tdata[33] setup 83.08 -> 90.50 ps, its model arcs unchanged
+    model_arc_probe: s_axis_tdata[34] setup 77.93 -> 84.22 ps, its model arcs unchanged
+    model_arc_probe: s_axis_tdata[35] setup 91.30 -> 98.72 ps, its model arcs unchanged
+    model_arc_probe: s_axis_tdata[35] hold 52.02 -> 52.64 ps, its model arcs changed
+    model_arc_probe: s_axis_tdata[36] setup 90.05 -> 96.33 ps, its model arcs unchanged
+
+Disabling the arcs gives the session 6.3 to 7.4 ps more setup slack on the
+same five inputs, and the written setup arcs do not change, so the writer
+leaves those arcs out. The hold arc of ``[35]`` does change, because the
+disabled arcs also change the slews that the writer propagates. At FF the
+setup arcs of ``[33]``, ``[35]`` and ``[36]`` stay the same while the
+session gains 1.0 to 2.5 ps. No other input moves by 0.5 ps or more.
+
+Two copies of the kit's Liberty were also read in the writer's session in
+place of the originals, one without the ``when`` conditions of these arcs and
+one with ``combinational_rise`` and ``combinational_fall`` read as
+``combinational``. Neither changed the session's timing or the written arc of
+``[33]`` (49.78 ps at the smallest slews), so neither property of the arcs is
+the cause. The open tools' model writer, tried once in a scratch run on the same
+layout and constraints, gives scalar arcs, and under the top every port then
+differs from the routed block at SS, by -12 to +44 ps (resets aside), so it
+cannot stand in.
+The project cannot correct the written model without writing the model
+itself, so the miss stays open, and the integration notes (section 8) give
+the top the margin to take off these inputs.
+
+6. Open
 =======
 
 The five sample inputs above. No model is written for ``shift``. The
