@@ -119,11 +119,13 @@ VIEW_FILES := $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v
               $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ff.lib \
               $(VIEWS)/$(DESIGN)_ss_arrival.tcl $(VIEWS)/$(DESIGN)_ff_arrival.tcl
 
-$(VIEWS)/views.md5: $(BUILD)/final.odb $(BUILD)/final.gds flow/views.tcl $(SETTINGS) $(FUNC_SDC) $(SHIFT_SDC) FORCE
+$(VIEWS)/views.md5: $(BUILD)/final.odb $(BUILD)/final.gds flow/views.tcl flow/abstract_pins.py $(SETTINGS) $(FUNC_SDC) $(SHIFT_SDC) FORCE
 	$(call stamp,$(PNR) $(PNR_ARGS))
 
 # The timing models come from an SDC without driving cells, which would be
-# counted into every arc, and each corner is written in a session of its own
+# counted into every arc, and each corner is written in a session of its own.
+# The abstract's merged obstructions are kept in the build folder, where the
+# top routing trial of check-views takes them as its bad input.
 $(VIEW_FILES) &: $(VIEWS)/views.md5
 	@mkdir -p $(VIEWS)
 	cp $(BUILD)/final.gds $(VIEWS)/$(DESIGN).gds
@@ -131,6 +133,10 @@ $(VIEW_FILES) &: $(VIEWS)/views.md5
 	cp $(SHIFT_SDC) $(VIEWS)/$(DESIGN)_shift.sdc
 	grep -v set_driving_cell $(FUNC_SDC) > $(VIEWS)/$(DESIGN)_model.sdc
 	VIEWS=$(VIEWS) $(PNR) $(PNR_ARGS) flow/views.tcl > $(BUILD)/12_views.log 2>&1 || { tail -25 $(BUILD)/12_views.log; exit 1; }
+	cp $(VIEWS)/$(DESIGN).lef $(BUILD)/12_views_merged.lef
+	python3 flow/abstract_pins.py --abstract $(VIEWS)/$(DESIGN).lef --exact $(VIEWS)/$(DESIGN)_exact.lef > $(BUILD)/12_views_pins.log \
+	    || { cat $(BUILD)/12_views_pins.log; exit 1; }
+	rm $(VIEWS)/$(DESIGN)_exact.lef
 	VIEWS=$(VIEWS) VIEW_CORNER=ff $(PNR) $(PNR_ARGS) flow/views.tcl > $(BUILD)/12_views_ff.log 2>&1 || { tail -25 $(BUILD)/12_views_ff.log; exit 1; }
 	VIEWS=$(VIEWS) VIEW_CORNER=ss $(PNR) $(PNR_ARGS) flow/views.tcl > $(BUILD)/12_views_ss.log 2>&1 || { tail -25 $(BUILD)/12_views_ss.log; exit 1; }
 
@@ -147,7 +153,9 @@ views: $(VIEW_FILES)
 # timed once more with CRPR to show its credit, which is not judged. Each
 # check also runs once on a planted fault: a pin moved in a copy of the
 # abstract, which the GDS labels then miss too, an arc dropped from a copy of
-# the SS model, and the bound of rst_n dropped from a copy of the SDC.
+# the SS model, and the bound of rst_n dropped from a copy of the SDC. A trial
+# top level routes a wire to every pin of the abstract, and once to those of
+# the abstract with merged obstructions alone, which it must fail on.
 VIEW_CHECK   := build/check_views
 KIT_TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 OVERLAP_LEF  := $(VIEW_CHECK)/tech_overlap.lef
@@ -156,6 +164,7 @@ PORT_TIMING   = $(PNR) $(PNR_ARGS) scripts/port_timing.tcl
 FLAT_TIMING   = NETLIST=$(BUILD)/final.v SPEF=$(BUILD)/final.spef $(PORT_TIMING)
 MODEL_TIMING  = SDC=$(FUNC_SDC) WRAPPER=$(VIEW_TOP) $(PORT_TIMING)
 ABSTRACT_RUN  = $(PNR) $(PNR_ARGS) scripts/abstract_facts.tcl
+TOP_TRIAL     = TECH_LEF=$(OVERLAP_LEF) WRAPPER=$(VIEW_TOP) $(PNR) $(PNR_ARGS) scripts/top_trial.tcl
 
 check-views: $(BUILD)/final.odb $(VIEW_FILES)
 	@rm -rf $(VIEW_CHECK) && mkdir -p $(VIEW_CHECK)/fault
@@ -207,9 +216,16 @@ check-views: $(BUILD)/final.odb $(VIEW_FILES)
 	    > $(VIEW_CHECK)/fault/check_reset_timing.log 2>&1
 	@grep -o 'ss rst_n reaches [^ ]* [^ ]* without a max-delay exception with -ignore_clock_latency' \
 	    $(VIEW_CHECK)/fault/check_reset_timing.log
-	@echo "check-views: the abstract, GDS, port timing and reset checks failed on their planted faults"
+	@LEF=$(BUILD)/12_views_merged.lef OUT=$(VIEW_CHECK)/fault/top_trial.txt $(TOP_TRIAL) > $(VIEW_CHECK)/fault/top_trial.log 2>&1 \
+	    || { tail -5 $(VIEW_CHECK)/fault/top_trial.log; exit 1; }
+	@grep '^top_trial: FAIL' $(VIEW_CHECK)/fault/top_trial.txt
+	@echo "check-views: the abstract, GDS, port timing, reset and top routing checks failed on their planted faults"
+
+	@LEF=$(VIEWS)/$(DESIGN).lef OUT=$(VIEW_CHECK)/top_trial.txt $(TOP_TRIAL) > $(VIEW_CHECK)/top_trial.log 2>&1 \
+	    || { tail -5 $(VIEW_CHECK)/top_trial.log; exit 1; }
 
 	@status=0; \
+	cat $(VIEW_CHECK)/top_trial.txt; grep -q '^top_trial: PASS' $(VIEW_CHECK)/top_trial.txt || status=1; \
 	python3 scripts/check_abstract.py --lef $(VIEWS)/$(DESIGN).lef --lef-facts $(VIEW_CHECK)/abstract.txt \
 	    --db-facts $(VIEW_CHECK)/layout.txt --netlist $(VIEWS)/$(DESIGN).v || status=1; \
 	python3 scripts/check_gds.py --gds $(VIEWS)/$(DESIGN).gds --lef-facts $(VIEW_CHECK)/abstract.txt || status=1; \

@@ -33,6 +33,13 @@ counted into every arc. The constraints source the sign-off command's SDC
 helper (``at_mean_arrival``), so a top that reads them needs that helper or
 the numbers of the arrival files in its place.
 
+The abstract's obstructions are the block's shapes grown and merged, except
+in a window around each signal pin, where they are the block's exact shapes
+on every layer. The window reaches from the pin to the block's edge and is
+grown by 0.3 um. Merged shapes cover the pins and form strips wider than
+24 nm beside them, which need 72 nm of spacing on M4 and M5, and a top
+router left a violation at a sample pin with them (section 8).
+
 2. Outline and pins
 ===================
 
@@ -217,6 +224,16 @@ such credit in its sign-off timing, which the top does not see. The check
 fails on a planted fault of each kind (a moved pin, a dropped arc, a reset
 without its bound, an obstruction in front of a sample pin).
 
+A trial top level then places the abstract in a die 30 um larger on every
+side, puts one top pin for each port on the die's edges and routes every
+signal net with the kit's technology LEF. It passes with all 242 nets wired
+to the block's pins, no router violation and no wiring fault. It is also run
+on the abstract with merged obstructions alone, on which it must fail. In the
+views of commit 80acd92's layout, that abstract left one spacing violation on
+M4 at ``s_axis_tdata[48]`` after 22 rounds of the detailed router, and the
+abstract with the pin windows routed clean in 3 s. The supplies are not
+routed in the trial.
+
 In record-2 the check failed on five sample inputs, ``s_axis_tdata[32]`` to
 ``[36]``, whose setup slack at SS reads 5.4 to 6.4 ps larger from the SS
 model than from the routed block (2.2 ps for ``[33]`` at FF). The other 226
@@ -250,8 +267,8 @@ figure that rests on them is an estimate: paths through the macros in the
 timing models, the macros' power and the IR drop.
 
 The following were not checked: flat timing of the block inside a real chip
-top level, a timing model for ``shift`` mode (none is written), whether the
-abstract's obstructions leave a top wire room to reach each pin, antenna
-ratios of top nets that end on the block's pins (the abstract carries no
-antenna values), current density, and the block's GDS against a chip-level
-DRC deck with the readout controller in the notch.
+top level, a timing model for ``shift`` mode (none is written), a top grid
+joined to the block's M7 supply pins, antenna ratios of top nets that end on
+the block's pins (the abstract carries no antenna values), current density,
+and the block's GDS against a chip-level DRC deck with the readout controller
+in the notch.

@@ -92,6 +92,9 @@ foreach obstruction [$block getObstructions] {
 set lef $views/$design_name.lef
 write_abstract_lef $lef
 
+# Exact shapes, for the windows that abstract_pins.py opens around the pins
+write_abstract_lef -bloat_factor 0 $views/${design_name}_exact.lef
+
 # Obstructions on routing layers only, and the L on the OVERLAP layer, which
 # the kit's technology LEF carries only as a comment. The outline comes last,
 # because a reader without that layer drops the rest of the section after it.

@@ -166,9 +166,48 @@ The project cannot correct the written model without writing the model
 itself, so the miss stays open, and the integration notes (section 8) give
 the top the margin to take off these inputs.
 
-6. Open
+6. Top routing trial and the abstract's pins
+============================================
+
+The abstract's obstructions cover the pins' own shapes, and on the notch
+edge they merge into a strip 77 nm wide on M4 that runs along the whole
+column of sample pins. ``scripts/top_trial.tcl`` places the abstract in a
+die 30 um larger on every side, puts one top pin for each port on the die's
+edges and routes every signal net. On the release-2 abstract the detailed
+router stopped after 22 rounds with one violation::
+
+    violation type: Metal Spacing
+        srcs: net:s_axis_tdata[48] inst:u_nbc
+        bbox = (206.8560, 193.0320) - (206.9400, 193.0560) on Layer M4
+
+The strip is wider than 24 nm, so M4 asks 72 nm of spacing from it, where
+the real neighbours of a pin are other pins and wires at 24 nm. In scratch
+runs of the same trial, abstracts with less growth (factors 1 and 3) left two
+and three such violations, at west and south pins, and one with the exact
+shapes everywhere (1.8 million rectangles, 76 MB) routed clean.
+
+``flow/abstract_pins.py`` now replaces the merged obstructions in a window
+around each signal pin with the exact shapes on every layer. The window
+reaches from the pin to the block's edge and is grown by 0.3 um. The
+abstract grows from 13,359 to 17,804 obstruction rectangles (808 kB). The
+trial is part of ``make check-views``, on the views and, as its planted
+fault, on the abstract with merged obstructions alone, which the views
+target keeps in the build folder. The target was run on release-2's layout
+with the commit that adds it:
+
+====================================  ===========  ==========  ==========  =========
+Abstract                              Nets wired   Violations  Router      Verdict
+====================================  ===========  ==========  ==========  =========
+merged obstructions (release-2)       242 of 242   1           145 s       FAIL
+exact shapes in the pin windows       242 of 242   0           3 s         PASS
+====================================  ===========  ==========  ==========  =========
+
+The abstract and GDS checks passed on the new abstract as before, and the
+port timing gave the same figures. The trial routes no supply.
+
+7. Open
 =======
 
 The five sample inputs above. No model is written for ``shift``. The
-abstract's obstructions also cover the pins' own shapes, which was seen but
-is not checked.
+trial's top routes signals only, with the top's pins placed for least wire
+length, and no supply grid.
