@@ -117,7 +117,9 @@ final:     $(BUILD)/final.def $(BUILD)/final.gds
 VIEWS      := build/views
 VIEW_FILES := $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef \
               $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ff.lib \
-              $(VIEWS)/$(DESIGN)_ss_arrival.tcl $(VIEWS)/$(DESIGN)_ff_arrival.tcl
+              $(VIEWS)/$(DESIGN)_ss_arrival.tcl $(VIEWS)/$(DESIGN)_ff_arrival.tcl \
+              $(VIEWS)/$(DESIGN)_shift_ss.lib $(VIEWS)/$(DESIGN)_shift_ff.lib \
+              $(VIEWS)/$(DESIGN)_shift_ss_arrival.tcl $(VIEWS)/$(DESIGN)_shift_ff_arrival.tcl
 
 $(VIEWS)/views.md5: $(BUILD)/final.odb $(BUILD)/final.gds flow/views.tcl flow/abstract_pins.py $(SETTINGS) $(FUNC_SDC) $(SHIFT_SDC) FORCE
 	$(call stamp,$(PNR) $(PNR_ARGS))
@@ -132,6 +134,7 @@ $(VIEW_FILES) &: $(VIEWS)/views.md5
 	cp $(FUNC_SDC) $(VIEWS)/$(DESIGN)_func.sdc
 	cp $(SHIFT_SDC) $(VIEWS)/$(DESIGN)_shift.sdc
 	grep -v set_driving_cell $(FUNC_SDC) > $(VIEWS)/$(DESIGN)_model.sdc
+	grep -v set_driving_cell $(SHIFT_SDC) > $(VIEWS)/$(DESIGN)_model_shift.sdc
 	VIEWS=$(VIEWS) $(PNR) $(PNR_ARGS) flow/views.tcl > $(BUILD)/12_views.log 2>&1 || { tail -25 $(BUILD)/12_views.log; exit 1; }
 	cp $(VIEWS)/$(DESIGN).lef $(BUILD)/12_views_merged.lef
 	python3 flow/abstract_pins.py --abstract $(VIEWS)/$(DESIGN).lef --exact $(VIEWS)/$(DESIGN)_exact.lef > $(BUILD)/12_views_pins.log \
@@ -139,6 +142,10 @@ $(VIEW_FILES) &: $(VIEWS)/views.md5
 	rm $(VIEWS)/$(DESIGN)_exact.lef
 	VIEWS=$(VIEWS) VIEW_CORNER=ff $(PNR) $(PNR_ARGS) flow/views.tcl > $(BUILD)/12_views_ff.log 2>&1 || { tail -25 $(BUILD)/12_views_ff.log; exit 1; }
 	VIEWS=$(VIEWS) VIEW_CORNER=ss $(PNR) $(PNR_ARGS) flow/views.tcl > $(BUILD)/12_views_ss.log 2>&1 || { tail -25 $(BUILD)/12_views_ss.log; exit 1; }
+	VIEWS=$(VIEWS) VIEW_CORNER=ff VIEW_MODE=shift $(PNR) $(PNR_ARGS) flow/views.tcl > $(BUILD)/12_views_shift_ff.log 2>&1 \
+	    || { tail -25 $(BUILD)/12_views_shift_ff.log; exit 1; }
+	VIEWS=$(VIEWS) VIEW_CORNER=ss VIEW_MODE=shift $(PNR) $(PNR_ARGS) flow/views.tcl > $(BUILD)/12_views_shift_ss.log 2>&1 \
+	    || { tail -25 $(BUILD)/12_views_shift_ss.log; exit 1; }
 
 views: $(VIEW_FILES)
 
@@ -162,7 +169,7 @@ OVERLAP_LEF  := $(VIEW_CHECK)/tech_overlap.lef
 VIEW_TOP     := $(VIEW_CHECK)/$(DESIGN)_top.v
 PORT_TIMING   = $(PNR) $(PNR_ARGS) scripts/port_timing.tcl
 FLAT_TIMING   = NETLIST=$(BUILD)/final.v SPEF=$(BUILD)/final.spef $(PORT_TIMING)
-MODEL_TIMING  = SDC=$(FUNC_SDC) WRAPPER=$(VIEW_TOP) $(PORT_TIMING)
+MODEL_TIMING  = WRAPPER=$(VIEW_TOP) $(PORT_TIMING)
 ABSTRACT_RUN  = $(PNR) $(PNR_ARGS) scripts/abstract_facts.tcl
 TOP_TRIAL     = TECH_LEF=$(OVERLAP_LEF) WRAPPER=$(VIEW_TOP) $(PNR) $(PNR_ARGS) scripts/top_trial.tcl
 
@@ -181,12 +188,17 @@ check-views: $(BUILD)/final.odb $(VIEW_FILES)
 	    $(FLAT_TIMING) > $(VIEW_CHECK)/flat_$$corner.log 2>&1 || { tail -5 $(VIEW_CHECK)/flat_$$corner.log; exit 1; }; \
 	  CORNER=$$corner CRPR=1 SDC=$(FUNC_SDC) OUT=$(VIEW_CHECK)/flat_$${corner}_crpr.txt \
 	    $(FLAT_TIMING) > $(VIEW_CHECK)/flat_$${corner}_crpr.log 2>&1 || { tail -5 $(VIEW_CHECK)/flat_$${corner}_crpr.log; exit 1; }; \
-	  CORNER=$$corner CRPR=0 MODEL=$(VIEWS)/$(DESIGN)_$$corner.lib ARRIVAL=$(VIEWS)/$(DESIGN)_$${corner}_arrival.tcl \
+	  CORNER=$$corner CRPR=0 SDC=$(FUNC_SDC) MODEL=$(VIEWS)/$(DESIGN)_$$corner.lib ARRIVAL=$(VIEWS)/$(DESIGN)_$${corner}_arrival.tcl \
 	    OUT=$(VIEW_CHECK)/model_$$corner.txt $(MODEL_TIMING) > $(VIEW_CHECK)/model_$$corner.log 2>&1 \
 	    || { tail -5 $(VIEW_CHECK)/model_$$corner.log; exit 1; }; \
+	  CORNER=$$corner CRPR=0 SDC=$(SHIFT_SDC) EXCEPTIONS=1 OUT=$(VIEW_CHECK)/flat_shift_$$corner.txt \
+	    $(FLAT_TIMING) > $(VIEW_CHECK)/flat_shift_$$corner.log 2>&1 || { tail -5 $(VIEW_CHECK)/flat_shift_$$corner.log; exit 1; }; \
+	  CORNER=$$corner CRPR=1 SDC=$(SHIFT_SDC) OUT=$(VIEW_CHECK)/flat_shift_$${corner}_crpr.txt \
+	    $(FLAT_TIMING) > $(VIEW_CHECK)/flat_shift_$${corner}_crpr.log 2>&1 || { tail -5 $(VIEW_CHECK)/flat_shift_$${corner}_crpr.log; exit 1; }; \
+	  CORNER=$$corner CRPR=0 SDC=$(SHIFT_SDC) MODEL=$(VIEWS)/$(DESIGN)_shift_$$corner.lib \
+	    ARRIVAL=$(VIEWS)/$(DESIGN)_shift_$${corner}_arrival.tcl OUT=$(VIEW_CHECK)/model_shift_$$corner.txt \
+	    $(MODEL_TIMING) > $(VIEW_CHECK)/model_shift_$$corner.log 2>&1 || { tail -5 $(VIEW_CHECK)/model_shift_$$corner.log; exit 1; }; \
 	done
-	@CORNER=ss SDC=$(SHIFT_SDC) EXCEPTIONS=1 OUT=$(VIEW_CHECK)/flat_shift_ss.txt $(FLAT_TIMING) > $(VIEW_CHECK)/flat_shift_ss.log 2>&1 \
-	    || { tail -5 $(VIEW_CHECK)/flat_shift_ss.log; exit 1; }
 
 	@python3 tests/faults/abstract_pin_moved.py $(VIEWS)/$(DESIGN).lef $(VIEW_CHECK)/fault/$(DESIGN).lef
 	@LEF=$(VIEW_CHECK)/fault/$(DESIGN).lef TECH_LEF=$(OVERLAP_LEF) OUT=$(VIEW_CHECK)/fault/abstract.txt $(ABSTRACT_RUN) \
@@ -202,18 +214,18 @@ check-views: $(BUILD)/final.odb $(VIEW_FILES)
 	    > $(VIEW_CHECK)/fault/check_gds.log 2>&1
 	@grep -o 'pins without a label on their shape, 1: pclk' $(VIEW_CHECK)/fault/check_gds.log
 	@python3 tests/faults/model_arc_dropped.py $(VIEWS)/$(DESIGN)_ss.lib $(VIEW_CHECK)/fault/$(DESIGN)_ss.lib
-	@CORNER=ss CRPR=0 MODEL=$(VIEW_CHECK)/fault/$(DESIGN)_ss.lib ARRIVAL=$(VIEWS)/$(DESIGN)_ss_arrival.tcl OUT=$(VIEW_CHECK)/fault/model_ss.txt \
+	@CORNER=ss CRPR=0 SDC=$(FUNC_SDC) MODEL=$(VIEW_CHECK)/fault/$(DESIGN)_ss.lib ARRIVAL=$(VIEWS)/$(DESIGN)_ss_arrival.tcl OUT=$(VIEW_CHECK)/fault/model_ss.txt \
 	    $(MODEL_TIMING) > $(VIEW_CHECK)/fault/model_ss.log 2>&1 || { tail -5 $(VIEW_CHECK)/fault/model_ss.log; exit 1; }
 	@! python3 scripts/check_port_timing.py --report $(VIEW_CHECK)/fault/port_timing.rpt \
 	    --corner ss $(VIEW_CHECK)/flat_ss.txt $(VIEW_CHECK)/fault/model_ss.txt --resets ss $(VIEW_CHECK)/flat_ss.txt.resets \
-	    > $(VIEW_CHECK)/fault/check_port_timing.log 2>&1
+	    --exceptions func $(VIEW_CHECK)/flat_ss.txt.exceptions > $(VIEW_CHECK)/fault/check_port_timing.log 2>&1
 	@grep -o 'ss m_axis_tready setup missing on the model side' $(VIEW_CHECK)/fault/check_port_timing.log
 	@sed '/^set_max_delay .*-from \[get_ports rst_n\]/d' $(FUNC_SDC) > $(VIEW_CHECK)/fault/reset_unbounded.sdc
 	@CORNER=ss CRPR=0 SDC=$(VIEW_CHECK)/fault/reset_unbounded.sdc OUT=$(VIEW_CHECK)/fault/flat_ss.txt $(FLAT_TIMING) \
 	    > $(VIEW_CHECK)/fault/flat_ss.log 2>&1 || { tail -5 $(VIEW_CHECK)/fault/flat_ss.log; exit 1; }
 	@! python3 scripts/check_port_timing.py --report $(VIEW_CHECK)/fault/reset_timing.rpt \
 	    --corner ss $(VIEW_CHECK)/fault/flat_ss.txt $(VIEW_CHECK)/model_ss.txt --resets ss $(VIEW_CHECK)/fault/flat_ss.txt.resets \
-	    > $(VIEW_CHECK)/fault/check_reset_timing.log 2>&1
+	    --exceptions func $(VIEW_CHECK)/flat_ss.txt.exceptions > $(VIEW_CHECK)/fault/check_reset_timing.log 2>&1
 	@grep -o 'ss rst_n reaches [^ ]* [^ ]* without a max-delay exception with -ignore_clock_latency' \
 	    $(VIEW_CHECK)/fault/check_reset_timing.log
 	@LEF=$(BUILD)/12_views_merged.lef OUT=$(VIEW_CHECK)/fault/top_trial.txt $(TOP_TRIAL) > $(VIEW_CHECK)/fault/top_trial.log 2>&1 \
@@ -232,8 +244,12 @@ check-views: $(BUILD)/final.odb $(VIEW_FILES)
 	python3 scripts/check_port_timing.py --report $(VIEW_CHECK)/port_timing.rpt \
 	    --corner ss $(VIEW_CHECK)/flat_ss.txt $(VIEW_CHECK)/model_ss.txt \
 	    --corner ff $(VIEW_CHECK)/flat_ff.txt $(VIEW_CHECK)/model_ff.txt \
+	    --corner shift_ss $(VIEW_CHECK)/flat_shift_ss.txt $(VIEW_CHECK)/model_shift_ss.txt \
+	    --corner shift_ff $(VIEW_CHECK)/flat_shift_ff.txt $(VIEW_CHECK)/model_shift_ff.txt \
 	    --crpr ss $(VIEW_CHECK)/flat_ss_crpr.txt --crpr ff $(VIEW_CHECK)/flat_ff_crpr.txt \
+	    --crpr shift_ss $(VIEW_CHECK)/flat_shift_ss_crpr.txt --crpr shift_ff $(VIEW_CHECK)/flat_shift_ff_crpr.txt \
 	    --resets ss $(VIEW_CHECK)/flat_ss.txt.resets --resets ff $(VIEW_CHECK)/flat_ff.txt.resets \
+	    --resets shift_ss $(VIEW_CHECK)/flat_shift_ss.txt.resets --resets shift_ff $(VIEW_CHECK)/flat_shift_ff.txt.resets \
 	    --exceptions func $(VIEW_CHECK)/flat_ss.txt.exceptions \
 	    --exceptions shift $(VIEW_CHECK)/flat_shift_ss.txt.exceptions || status=1; \
 	exit $$status

@@ -23,11 +23,12 @@ netlist                ``nemours_bc.v``                              flat, with 
 parasitics             ``nemours_bc.spef``                           extracted once, for both corners
 constraints            ``nemours_bc_func.sdc``, ``_shift.sdc``       the block's own modes
 timing models          ``nemours_bc_ss.lib``, ``nemours_bc_ff.lib``  ``func`` mode, one corner in each session
-budget references      ``nemours_bc_ss_arrival.tcl``, ``_ff_``       clock arrival that the port budgets count from
+shift timing models    ``nemours_bc_shift_ss.lib``, ``_shift_ff``    ``shift`` mode, one corner in each session
+budget references      ``nemours_bc_*_arrival.tcl``                  clock arrival that the budgets count from, by model
 =====================  ============================================  ==================================================
 
 Each timing model is written in a session that has loaded its own corner's
-libraries alone, from a copy of the ``func`` constraints without
+libraries alone, from a copy of its mode's constraints without
 ``set_driving_cell``. A driving cell on the clock port would otherwise be
 counted into every arc. The constraints source the sign-off command's SDC
 helper (``at_mean_arrival``), so a top that reads them needs that helper or
@@ -168,8 +169,8 @@ must have settled before the first capture edge of either clock.
 7. Exceptions left out of the timing models
 ===========================================
 
-The timing models are written from the ``func`` constraints, and every
-exception with ``-through`` or ``-to`` is left out of them. ``make
+Each timing model is written from its mode's constraints, and every
+exception with ``-through`` or ``-to`` is left out of it. ``make
 check-views`` lists these exceptions from both modes and finds the paths of
 the routed block that each one covers, and which of them start or end at a
 port. The exceptions are given with their effect at the top level in the
@@ -181,12 +182,13 @@ Mode   Exceptions                                          Effect at the top lev
 func   ``clk`` to ``pclk``, at most one ``clk`` period     None. Only paths inside the block cross between
        without clock latency, and no hold check            the clocks, and the models contain no such path.
 func   ``pclk`` to ``clk``, the same                       None, as above.
-shift  ``clk`` to ``pclk``, at most one shift period       No model is written for ``shift``, so the top
-       without clock latency, and no hold check            cannot time shift mode from the views.
-                                                           ``scan_en`` is the only port on these paths,
-                                                           because it is timed against both clocks.
-shift  ``pclk`` to ``clk``, the same                       The same, and a top that times shift mode flat
-                                                           must give ``scan_en`` the same bound.
+shift  ``clk`` to ``pclk``, at most one shift period       ``scan_en`` is the only port on these paths,
+       without clock latency, and no hold check            because it is timed against both clocks. The
+                                                           shift model times its paths to the other clock
+                                                           as ordinary setup and hold checks, 75 to 174 ps
+                                                           apart from the block's own timing, so the top
+                                                           must give ``scan_en`` the same exceptions.
+shift  ``pclk`` to ``clk``, the same                       The same.
 =====  ==================================================  ==================================================
 
 The resets ``rst_n`` and ``presetn`` are bounded to one ``clk`` period
@@ -215,8 +217,8 @@ OVERLAP layer enabled, and compares its outline and every pin (name, layer,
 shape and side) with the routed database and the netlist's ports. It checks
 that the GDS has ``nemours_bc`` as its top cell, the abstract's outline and a
 label on every pin. It times each model under a one-instance top with the
-port budgets, and compares every port's setup and hold slack with the block's
-own routed timing at that corner. Every port must agree within 2 ps. The
+port budgets of its mode, and compares every port's setup and hold slack with
+the block's own routed timing in that mode and corner. Every port must agree within 2 ps. The
 comparison is made without common-path pessimism removal on both sides,
 because a port path at the top shares no clock path inside the block with
 the budget's reference. The block's own outputs gain up to 31 ps (SS) of
@@ -237,7 +239,8 @@ routed in the trial.
 In record-2 the check failed on five sample inputs, ``s_axis_tdata[32]`` to
 ``[36]``, whose setup slack at SS reads 5.4 to 6.4 ps larger from the SS
 model than from the routed block (2.2 ps for ``[33]`` at FF). The other 226
-ports agree within 1.5 ps. The fault lies in the model writer, which leaves
+ports agree within 1.5 ps. The ``shift`` models, added later, give the same
+figures on the same layout, with ``scan_en`` listed apart (section 7). The fault lies in the model writer, which leaves
 out the full adder's output-to-output arc (``FAx1``, CON to SN). Each of the
 five paths runs through that arc. ``make probe-model-arcs`` times every input
 in the writer's own session with those arcs timed and disabled, and writes a
@@ -245,8 +248,8 @@ model with them disabled. Disabling them gains the five inputs 6.3 to 7.4 ps
 of setup slack at SS, yet their written setup arcs stay the same, as do
 those of ``[33]``, ``[35]`` and ``[36]`` at FF.
 
-A top that times the block with its model must take the following margin
-off the setup slack of these inputs. The figures are the differences that
+A top that times the block with its models, in either mode, must take the
+following margin off the setup slack of these inputs. The figures are the differences that
 the check found in record-2, rounded up.
 
 =====================  ============  ============
@@ -267,8 +270,7 @@ figure that rests on them is an estimate: paths through the macros in the
 timing models, the macros' power and the IR drop.
 
 The following were not checked: flat timing of the block inside a real chip
-top level, a timing model for ``shift`` mode (none is written), a top grid
-joined to the block's M7 supply pins, antenna ratios of top nets that end on
+top level, a top grid joined to the block's M7 supply pins, antenna ratios of top nets that end on
 the block's pins (the abstract carries no antenna values), current density,
 and the block's GDS against a chip-level DRC deck with the readout controller
 in the notch.

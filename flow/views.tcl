@@ -3,7 +3,7 @@
 #==============================================================================
 # VIEWS names the folder; with VIEW_CORNER (ss or ff) only that corner's
 # timing model and budget arrival are written, in a session with that corner
-# alone.
+# alone, for VIEW_MODE (func, the default, or shift).
 source flow/settings.tcl
 set views $::env(VIEWS)
 
@@ -20,27 +20,32 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 # counted into every arc of the model.
 if {[info exists ::env(VIEW_CORNER)]} {
     set corner $::env(VIEW_CORNER)
+    set mode   func
+    if {[info exists ::env(VIEW_MODE)]} {
+        set mode $::env(VIEW_MODE)
+    }
+    set view [expr {$mode eq "func" ? $design_name : "${design_name}_$mode"}]
     foreach lib [expr {$corner eq "ff" ? $fast_libs : $slow_libs}] {
         read_liberty $lib
     }
     read_db $result_dir/final.odb
     read_spef $result_dir/final.spef
     set ::clock_tree_built 1
-    read_sdc $views/${design_name}_model.sdc
+    read_sdc [expr {$mode eq "func" ? "$views/${design_name}_model.sdc" : "$views/${design_name}_model_$mode.sdc"}]
     set_propagated_clock [all_clocks]
-    write_timing_model -library_name ${design_name}_$corner -cell_name $design_name $views/${design_name}_$corner.lib
+    write_timing_model -library_name ${view}_$corner -cell_name $design_name $views/${view}_$corner.lib
 
     # The port budgets count from the clock arrival at the register nearest
     # the mean, which the model cannot carry, so it is written beside it. It
     # is taken with the budget's driving cells, which are set only now.
-    set channel [open $func_sdc]
+    set channel [open $views/${design_name}_$mode.sdc]
     foreach line [split [read $channel] \n] {
         if {[string match set_driving_cell* $line]} {
             eval $line
         }
     }
     close $channel
-    set channel [open $views/${design_name}_${corner}_arrival.tcl w]
+    set channel [open $views/${view}_${corner}_arrival.tcl w]
     foreach clock [all_clocks] {
         set name  [get_name $clock]
         set words [at_mean_arrival $name]

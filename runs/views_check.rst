@@ -205,9 +205,36 @@ exact shapes in the pin windows       242 of 242   0           3 s         PASS
 The abstract and GDS checks passed on the new abstract as before, and the
 port timing gave the same figures. The trial routes no supply.
 
-7. Open
+7. Shift-mode models
+====================
+
+The views target now also writes a timing model of ``shift`` mode at SS and
+at FF, each in a session of its own from the ``shift`` constraints without
+driving cells, with its own budget arrival file. ``make check-views`` times
+them under the one-instance top against the routed block in ``shift`` mode,
+as for ``func``. The target was run on release-2's layout with the commit
+that adds it::
+
+    check_port_timing: shift_ss setup: 231 ports compared without CRPR, worst
+        +6.42 ps at s_axis_tdata[33], 5 over 2 ps
+    check_port_timing: shift_ss hold: 231 ports compared without CRPR, worst
+        +1.38 ps at scan_in[13], 0 over 2 ps
+    check_port_timing: shift_ff setup: 231 ports compared without CRPR, worst
+        +2.16 ps at s_axis_tdata[33], 1 over 2 ps
+    check_port_timing: shift_ff hold: 231 ports compared without CRPR, worst
+        +1.48 ps at scan_in[13], 0 over 2 ps
+
+The same five sample inputs miss by the same amounts as in ``func``, for the
+cause of section 5, and every other port agrees within 1.5 ps. ``scan_en``
+is timed against both clocks in ``shift`` mode, and its paths to the other
+clock's registers are bounded by the mode's cross-clock exceptions
+(``-to``, without clock latency, and no hold check), which no model arc can
+carry. Its model slack is 75 to 174 ps above the block's, so it is listed
+apart with those exceptions, as the resets are, and not judged. The
+integration notes (section 7) tell the top to give it the same exceptions.
+
+8. Open
 =======
 
-The five sample inputs above. No model is written for ``shift``. The
-trial's top routes signals only, with the top's pins placed for least wire
-length, and no supply grid.
+The five sample inputs above, in both modes. The trial's top routes signals
+only, with the top's pins placed for least wire length, and no supply grid.

@@ -57,7 +57,12 @@ def credit(crpr, flat_slack, port, index):
     return float(crpr[port][0][index]) - float(flat_slack)
 
 
-def compare(corner, flat, model, crpr, resets, bar, report):
+def mode_of(corner):
+    """Corners of a mode other than func carry its name first (shift_ss)."""
+    return corner.split("_")[0] if "_" in corner else "func"
+
+
+def compare(corner, flat, model, crpr, resets, excepted, bar, report):
     """Rows of the report and the faults of one corner."""
     faults = []
     worst = {name: (0.0, "") for name, _ in CHECKS}
@@ -89,6 +94,8 @@ def compare(corner, flat, model, crpr, resets, bar, report):
             gained = credit(crpr, flat_slack, port, index)
             if port in resets:
                 note = "reset, not judged"
+            elif port in excepted:
+                note = "on exception paths, not judged"
             else:
                 timed[check] += 1
                 if abs(difference) > abs(worst[check][0]):
@@ -124,14 +131,28 @@ def main():
     faults = []
     reset_lines = []
     reset_ports = set()
+    excepted_ports = set()
     try:
         crpr = {corner: read_table(path) for corner, path in args.crpr}
         resets = {corner: read_resets(path) for corner, path in args.resets}
+        exceptions = [(mode, read_exceptions(path)) for mode, path in args.exceptions]
+
+        # Ports on the paths of an exception that the model cannot carry, by mode
+        excepted = {}
+        for mode, found in exceptions:
+            for sdc, number, command, paths, ports in found:
+                for port in ports:
+                    excepted.setdefault(mode, {}).setdefault(port, []).append(f"{sdc}:{number}")
+
         for corner, flat_path, model_path in args.corner:
             if corner not in resets:
                 raise ValueError(f"no reset ports given for {corner}")
+            if mode_of(corner) not in dict(exceptions):
+                raise ValueError(f"no exceptions given for mode {mode_of(corner)} of {corner}")
+            own = {port: places for port, places in excepted.get(mode_of(corner), {}).items()
+                   if port not in resets[corner]}
             found, worst, most_credit, timed = compare(corner, read_table(flat_path), read_table(model_path),
-                                                       crpr.get(corner), resets[corner], args.bar, report)
+                                                       crpr.get(corner), resets[corner], own, args.bar, report)
             faults += found
             for check, index in CHECKS:
                 difference, port = worst[check]
@@ -156,12 +177,19 @@ def main():
                 reset_lines.append(line)
                 reset_ports.add(port)
                 print(f"check_port_timing: not judged: {line}")
-        exceptions = [(mode, read_exceptions(path)) for mode, path in args.exceptions]
+
+            # Ports that only an exception of the mode bounds
+            for port, places in sorted(own.items()):
+                line = (f"{corner} {port}: on paths of the exceptions at {', '.join(places)} with -to, which "
+                        f"the model does not carry, so the top must give the port the same exceptions.")
+                reset_lines.append(line)
+                excepted_ports.add(port)
+                print(f"check_port_timing: not judged: {line}")
     except (OSError, ValueError) as error:
         sys.exit(f"check_port_timing: FAIL {error}")
 
     if reset_lines:
-        report.append("\nReset ports, not judged against the bar\n")
+        report.append("\nReset ports and ports on exception paths, not judged against the bar\n")
         report += reset_lines
 
     # ------------------------------------------------------------------------
@@ -170,11 +198,8 @@ def main():
     report.append("\nExceptions with -through or -to, which the timing models leave out\n")
     for mode, found in exceptions:
         for sdc, number, command, paths, ports in found:
-            if mode != "func":
-                effect = (f"{paths} paths, {len(ports)} at ports ({' '.join(ports[:6]) or 'none'}), and no timing "
-                          f"model is written for {mode}, so the top times none of them from the views")
-            elif ports:
-                effect = (f"{paths} paths, {len(ports)} at ports, which the model times without it: "
+            if ports:
+                effect = (f"{paths} paths, {len(ports)} at ports, which the {mode} model times without it: "
                           f"{' '.join(ports[:6])}")
             else:
                 effect = f"{paths} paths inside the block and none at a port, so no arc of the model changes"
@@ -196,7 +221,7 @@ def main():
                   f"the largest: {'; '.join(largest[:6])}")
         sys.exit(1)
     print(f"check_port_timing: PASS, every port within {args.bar:g} ps without CRPR, "
-          f"{len(reset_ports)} reset ports listed apart")
+          f"{len(reset_ports)} reset ports and {len(excepted_ports)} ports on exception paths listed apart")
 
 
 if __name__ == "__main__":
