@@ -2,9 +2,11 @@
 # top_trial.tcl: route a trial top level to every block pin
 #==============================================================================
 # The block's abstract (LEF) is placed in a die 30 um larger on every side,
-# with one top pin for each of its ports, and every net is routed. The trial
-# passes with every signal net wired, no router violation and no wiring
-# fault. Supplies are left to the top's grid and are not routed.
+# with one top pin for each of its ports and a grid of M8 and M9 straps every
+# 30 um, joined to the block's M7 supply straps. Every signal net is routed.
+# The trial passes with every signal net wired, every supply strap of the
+# block joined by a via, no violation in the router's check of the whole top
+# and no wiring fault.
 source flow/settings.tcl
 
 set out $::env(OUT)
@@ -36,15 +38,75 @@ set instances [[ord::get_db_block] getInsts]
 if {[llength $instances] != 1} {
     error "top_trial: [llength $instances] instances in the top"
 }
-place_inst -name [[lindex $instances 0] getName] -location [list $margin $margin] -status FIXED
+set instance [lindex $instances 0]
+place_inst -name [$instance getName] -location [list $margin $margin] -status FIXED
 place_pins -hor_layers $hor_pin_layer -ver_layers $ver_pin_layer
+
+#------------------------------------------------------------------------------
+# Supply grid
+#------------------------------------------------------------------------------
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+define_pdn_grid -name top -voltage_domains CORE
+add_pdn_stripe -grid top -layer M8 -width 1.6 -pitch 30.0 -offset 5.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch 30.0 -offset 5.0
+# Default V8 cuts break the cut spacing
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+define_pdn_grid -name block -macro -instances [$instance getName] -voltage_domains CORE
+add_pdn_connect -grid block -layers {M7 M8}
+pdngen
 
 #------------------------------------------------------------------------------
 # Routing
 #------------------------------------------------------------------------------
+# Signals stay below the top's grid
+set_routing_layers -signal M2-M7
 global_route
-detailed_route -output_drc $out.drc
+detailed_route -output_drc $out.route_drc
+drt::check_drc -output_file $out.drc
 set faults [check_wiring]
+
+# Block supply straps with a via from the top's M8
+set straps 0
+set joined 0
+foreach iterm [$instance getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {POWER GROUND}} continue
+    set vias {}
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia]} continue
+            set via [$box getTechVia]
+            if {$via eq "NULL"} {
+                set via [$box getBlockVia]
+            }
+            if {[[$via getBottomLayer] getName] eq "M7"} {
+                lappend vias [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach geometry [$mpin getGeometry] {
+            if {[[$geometry getTechLayer] getName] ne "M7"} continue
+            incr straps
+            set transform [$instance getTransform]
+            set strap [odb::Rect]
+            $strap init [$geometry xMin] [$geometry yMin] [$geometry xMax] [$geometry yMax]
+            $transform apply $strap
+            foreach via $vias {
+                lassign $via x0 y0 x1 y1
+                if {$x0 < [$strap xMax] && [$strap xMin] < $x1 && $y0 < [$strap yMax] && [$strap yMin] < $y1} {
+                    incr joined
+                    break
+                }
+            }
+        }
+    }
+}
 
 set signal 0
 set wired 0
@@ -64,7 +126,9 @@ foreach line [split [read $report] \n] {
 }
 close $report
 
-set verdict [expr {$signal > 0 && $wired == $signal && $violations == 0 && $faults == 0 ? "PASS" : "FAIL"}]
+set verdict [expr {$signal > 0 && $wired == $signal && $straps > 0 && $joined == $straps
+                   && $violations == 0 && $faults == 0 ? "PASS" : "FAIL"}]
 set channel [open $out w]
-puts $channel "top_trial: $verdict $wired of $signal signal nets wired to the block's pins, $violations router violations, $faults wiring faults"
+puts $channel "top_trial: $verdict $wired of $signal signal nets wired to the block's pins,\
+    $joined of $straps supply straps joined, $violations router violations, $faults wiring faults"
 close $channel
