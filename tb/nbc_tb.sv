@@ -230,6 +230,7 @@ module nbc_tb;
   bit  source_rested        = 1'b0;
   int  source_accepted      = 0;
   int  headers_accepted     = 0;
+  longint header_cycle      = 0;
   int  junk_dropped         = 0;
   bit  source_in_chunk      = 1'b0;
 
@@ -383,6 +384,7 @@ module nbc_tb;
         if (beat[81]) source_in_chunk = 1'b0;
       end else if (beat[80]) begin
         headers_accepted++;
+        header_cycle = cycle;
         source_in_chunk = !beat[81];
       end else begin
         junk_dropped++;
@@ -1000,10 +1002,8 @@ module nbc_tb;
   // m_axis low up to the fall. The source offers the next beat through the
   // reset, and the T = 1 chunk queued behind must come out exact.
   //
-  // The source is starved before each fall until the lanes have run dry. The
-  // lanes' assertion a_pipe_depth compares with the issue four cycles back,
-  // across a reset of four edges or fewer, and fires when such a pulse cuts
-  // off weights in flight.
+  // The source is starved before each fall, so the front end waits for
+  // samples and the lanes have run dry. pulses_in_flight cuts busy lanes.
   task automatic short_pulses_in_traffic();
     int           widths [6] = '{0, 1, 2, 0, 1, 2};
     real          phases [6] = '{0.15, 0.62, 0.38, 0.74, 0.27, 0.86};
@@ -1050,6 +1050,62 @@ module nbc_tb;
       wait_drained();
       $display("%s: %0d-edge pulse %0.2f clk after an edge, %0d beats out before the marker, T = 1 chunk exact",
                run_name, widths[i], phases[i], taken);
+    end
+  endtask
+
+  // Pulses that cut a T = 2 chunk with weights and activations in flight in
+  // the lanes and partial sums in the accumulators. Each falls a set number
+  // of clk edges after the edge that takes the chunk's header. The source and
+  // the sink keep up, so the schedule runs the same every time and the pulse
+  // meets the point named beside its offset. The T = 1 chunk queued behind
+  // waits on s_axis through the reset and must come out exact. The last
+  // pulse is a long one at the point of the third, for contrast.
+  task automatic pulses_in_flight();
+    int           offsets [8] = '{19, 118, 165, 268, 719, 1607, 2405, 165};
+    int           widths  [8] = '{0, 1, 2, 0, 1, 2, 1, 40};
+    real          phases  [8] = '{0.21, 0.56, 0.83, 0.44, 0.12, 0.67, 0.35, 0.83};
+    string        points  [8] = '{"the front end, first half",
+                                  "the first depthwise group of block 0",
+                                  "the middle of a pointwise group of block 0",
+                                  "a depthwise group of block 0, the group before it in requantization",
+                                  "the drain after the fused layers of block 0",
+                                  "the rescale pass of block 1",
+                                  "the drain after the final layer, a base just taken",
+                                  "the middle of a pointwise group of block 0"};
+    int           markers;
+    int           taken;
+    int           headers;
+    output_beat_t t1_expect [$];
+    input_beat_t  t1_beats [$];
+    output_beat_t t2_expect [$];
+    input_beat_t  t2_beats [$];
+
+    read_case("t1");
+    t1_expect = case_expect;
+    t1_beats  = case_beats;
+    read_case("t2");
+    t2_expect = case_expect;
+    t2_beats  = case_beats;
+    sink_mode = SINK_READY;
+
+    foreach (offsets[i]) begin
+      markers = markers_seen;
+      taken   = beats_checked;
+      headers = headers_accepted;
+      foreach (t2_expect[b]) expect_queue.push_back(t2_expect[b]);
+      foreach (t2_beats[b]) source_queue.push_back(t2_beats[b]);
+      foreach (t1_beats[b]) source_queue.push_back(t1_beats[b]);
+      while (headers_accepted == headers) @(posedge clk);
+      wait_clk(offsets[i] - int'(cycle - header_cycle) - 1);
+
+      clk_edge_pulse(widths[i], phases[i]);
+      wait_markers(markers + 1);
+      taken = beats_checked - taken;
+      sink_hold_ready = 1'b0;
+      foreach (t1_expect[b]) expect_queue.push_back(t1_expect[b]);
+      wait_drained();
+      $display("%s: %0d-edge pulse %0d clk after the header, in %s: %0d beats out before the marker, T = 1 chunk exact",
+               run_name, widths[i], offsets[i], points[i], taken);
     end
   endtask
 
@@ -1134,6 +1190,7 @@ module nbc_tb;
     send_case();
     wait_drained();
     short_pulses_in_traffic();
+    pulses_in_flight();
 
     // weights kept, and nothing written while the reset was on
     set_enable(1'b0);
