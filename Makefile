@@ -437,9 +437,13 @@ xcheck:
 # Testbench reset rule on a planted fault
 #------------------------------------------------------------------------------
 # The core_reset run, with its long reset and short pulses, must fail on a
-# copy whose reset synchronizer has one stage too many
+# copy whose reset synchronizer has one stage too many. It must also fail on
+# a copy whose lanes check the pipe depth one cycle too soon after a reset,
+# at the pulses that cut weights in flight and not before them.
 BENCH_FAULTS = build/bench_faults
+BENCH_WINDOW = build/bench_faults_window
 BENCH_RUN    = $(SIM) $(SIM_ARGS) $(RTL_FILES) $(SRAM_MODELS) $(RTL_CELLS) tb/nbc_tb.sv $(SIM_TOP) nbc_tb
+DRY_PULSES   = 2-edge pulse 0.86 clk after an edge
 
 bench-faults:
 	@rm -rf $(BENCH_FAULTS) && mkdir -p $(BENCH_FAULTS)/tests && cp -r rtl tb $(BENCH_FAULTS)/ && cp -r tests/cases $(BENCH_FAULTS)/tests/
@@ -447,6 +451,14 @@ bench-faults:
 	@cd $(BENCH_FAULTS) && ! $(BENCH_RUN) +test=core_reset +pclk_ns=2.5 +load_pclk=clk > run.log 2>&1
 	@grep "BENCH FAIL core_reset: .* while the core is in reset" $(BENCH_FAULTS)/run.log
 	@echo "bench-faults: the reset rule failed on the late reset synchronizer"
+
+	@rm -rf $(BENCH_WINDOW) && mkdir -p $(BENCH_WINDOW)/tests && cp -r rtl tb $(BENCH_WINDOW)/ && cp -r tests/cases $(BENCH_WINDOW)/tests/
+	@cd $(BENCH_WINDOW) && patch -p1 -s < $(CURDIR)/tests/faults/pipe_window_short.patch
+	@cd $(BENCH_WINDOW) && ! $(BENCH_RUN) +test=core_reset +pclk_ns=2.5 +load_pclk=clk > run.log 2>&1
+	@grep -q "core_reset: $(DRY_PULSES)" $(BENCH_WINDOW)/run.log
+	@! sed -n '1,/$(DRY_PULSES)/p' $(BENCH_WINDOW)/run.log | grep -q "a_pipe_depth"
+	@sed -n '/$(DRY_PULSES)/,$$p' $(BENCH_WINDOW)/run.log | grep -m 1 "u_mac_array.a_pipe_depth"
+	@echo "bench-faults: a_pipe_depth failed on the short reset window, first at a pulse that cut weights in flight"
 
 #------------------------------------------------------------------------------
 # Scan shift through every chain of the final netlist
