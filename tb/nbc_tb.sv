@@ -1061,15 +1061,16 @@ module nbc_tb;
   // waits on s_axis through the reset and must come out exact. The last
   // pulse is a long one at the point of the third, for contrast.
   task automatic pulses_in_flight();
-    int           offsets [8] = '{19, 118, 165, 268, 719, 1607, 2405, 165};
-    int           widths  [8] = '{0, 1, 2, 0, 1, 2, 1, 40};
-    real          phases  [8] = '{0.21, 0.56, 0.83, 0.44, 0.12, 0.67, 0.35, 0.83};
-    string        points  [8] = '{"the front end, first half",
+    int           offsets [9] = '{19, 118, 165, 268, 719, 1607, 2394, 2405, 165};
+    int           widths  [9] = '{0, 1, 2, 0, 1, 2, 0, 1, 40};
+    real          phases  [9] = '{0.21, 0.56, 0.83, 0.44, 0.12, 0.67, 0.91, 0.35, 0.83};
+    string        points  [9] = '{"the front end, first half",
                                   "the first depthwise group of block 0",
                                   "the middle of a pointwise group of block 0",
                                   "a depthwise group of block 0, the group before it in requantization",
                                   "the drain after the fused layers of block 0",
                                   "the rescale pass of block 1",
+                                  "the final layer, second timestep",
                                   "the drain after the final layer, a base just taken",
                                   "the middle of a pointwise group of block 0"};
     int           markers;
