@@ -1067,7 +1067,7 @@ module nbc_tb;
     string        points  [9] = '{"the front end, first half",
                                   "the first depthwise group of block 0",
                                   "the middle of a pointwise group of block 0",
-                                  "a depthwise group of block 0, the group before it in requantization",
+                                  "a depthwise group of block 0, a pointwise group in requantization",
                                   "the drain after the fused layers of block 0",
                                   "the rescale pass of block 1",
                                   "the final layer, second timestep",
