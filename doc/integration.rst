@@ -227,14 +227,15 @@ fails on a planted fault of each kind (a moved pin, a dropped arc, a reset
 without its bound, an obstruction in front of a sample pin).
 
 A trial top level then places the abstract in a die 30 um larger on every
-side, puts one top pin for each port on the die's edges and routes every
-signal net with the kit's technology LEF. It passes with all 242 nets wired
-to the block's pins, no router violation and no wiring fault. It is also run
-on the abstract with merged obstructions alone, on which it must fail. In the
-views of commit 80acd92's layout, that abstract left one spacing violation on
-M4 at ``s_axis_tdata[48]`` after 22 rounds of the detailed router, and the
-abstract with the pin windows routed clean in 3 s. The supplies are not
-routed in the trial.
+side, with one top pin for each port on the die's edges and a grid of 1.6 um
+M8 and M9 straps every 30 um, which pdngen joins to the block's M7 straps.
+Every signal net is routed on M2 to M7 with the kit's technology LEF. The
+trial passes with all 242 nets wired to the block's pins, each of the 59
+supply straps of the block joined by a via, no violation in the router's
+check of the whole top and no wiring fault. It is also run on the abstract
+with merged obstructions alone, on which it must fail. On commit 80acd92's
+layout, that abstract left one spacing violation on M4 at
+``s_axis_tdata[48]``, and the abstract with the pin windows passed.
 
 In record-2 the check failed on five sample inputs, ``s_axis_tdata[32]`` to
 ``[36]``, whose setup slack at SS reads 5.4 to 6.4 ps larger from the SS
@@ -270,7 +271,7 @@ figure that rests on them is an estimate: paths through the macros in the
 timing models, the macros' power and the IR drop.
 
 The following were not checked: flat timing of the block inside a real chip
-top level, a top grid joined to the block's M7 supply pins, antenna ratios of top nets that end on
-the block's pins (the abstract carries no antenna values), current density,
-and the block's GDS against a chip-level DRC deck with the readout controller
-in the notch.
+top level, antenna ratios of top nets that end on the block's pins (the
+abstract carries no antenna values), current density, the drop in the top's
+own grid, and the block's GDS against a chip-level DRC deck with the readout
+controller in the notch.

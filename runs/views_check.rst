@@ -174,7 +174,7 @@ edge they merge into a strip 77 nm wide on M4 that runs along the whole
 column of sample pins. ``scripts/top_trial.tcl`` places the abstract in a
 die 30 um larger on every side, puts one top pin for each port on the die's
 edges and routes every signal net. On the release-2 abstract the detailed
-router stopped after 22 rounds with one violation::
+router, then allowed M2 to M9, stopped after 22 rounds with one violation::
 
     violation type: Metal Spacing
         srcs: net:s_axis_tdata[48] inst:u_nbc
@@ -203,7 +203,23 @@ exact shapes in the pin windows       242 of 242   0           3 s         PASS
 ====================================  ===========  ==========  ==========  =========
 
 The abstract and GDS checks passed on the new abstract as before, and the
-port timing gave the same figures. The trial routes no supply.
+port timing gave the same figures.
+
+The trial was then given a supply grid, 1.6 um M8 and M9 straps every 30 um
+that pdngen joins to the block's M7 straps, and signals were held to M2 to
+M7 below it. It counts the block's supply straps that get a via from M8,
+and takes the router's own check of the whole top, grid included. In a
+first attempt with signals allowed on M8, six minimum-step violations of
+signal wires on M8 beside the straps were left after 62 rounds. On
+release-2's layout:
+
+====================================  ===========  ===========  ==========  =========
+Abstract                              Nets wired   Straps       Violations  Verdict
+====================================  ===========  ===========  ==========  =========
+merged obstructions (release-2)       242 of 242   59 of 59     1           FAIL
+exact shapes in the pin windows       242 of 242   59 of 59     0           PASS
+====================================  ===========  ===========  ==========  =========
+
 
 7. Shift-mode models
 ====================
@@ -236,5 +252,6 @@ integration notes (section 7) tell the top to give it the same exceptions.
 8. Open
 =======
 
-The five sample inputs above, in both modes. The trial's top routes signals
-only, with the top's pins placed for least wire length, and no supply grid.
+The five sample inputs above, in both modes. The trial's top places its pins
+for least wire length and has no logic of its own, and its grid's drop is
+not analysed.
