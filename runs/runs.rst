@@ -24,6 +24,7 @@ release-1       db862d5  whole sign-off       +55.0     0      +7.2     0       
 record-1        99631cf  whole sign-off       +41.0     0      +14.3    0         0          7,995
 record-2        d7a4b17  whole sign-off       +66.2     0      +11.1    0         0          8,065
 release-2       80acd92  whole sign-off       +66.2     0      +11.1    0         0          8,065
+release-3       1f52378  whole sign-off       +66.2     0      +11.1    0         0          8,065
 ==============  =======  ===================  ========  =====  =======  ========  =========  ==========
 
 place-1 ran on the RTL before commit fcb561d; its WNS comes from the flow's
@@ -36,7 +37,12 @@ checkouts. record-1 failed ``electrical`` (one port without its buffer) and
 checks after it passed but for ``check-views`` (section 2). release-2 is
 ``make signoff SIGNOFF_ARGS=--release`` on a clean checkout of the release
 commit: SIGNOFF PASS with 29 checks passed, ``record`` among them, on a final
-DEF identical to record-2's, and the same project-check results.
+DEF identical to record-2's, and the same project-check results. release-3
+is the same command on a clean checkout of release 1.1, which changes the
+views, their check and the bench: SIGNOFF PASS with 29 checks passed on the
+same final DEF, bench runs of 32 s, and the project checks passed but for the
+port timing of ``check-views`` on the same five sample inputs, now in both
+modes.
 
 2. Records
 ==========
@@ -48,8 +54,9 @@ The runs that changed the plan or the flow have a record of their own:
 - ``first_layout.rst``: the first layout through placement and the first
   routed layout with its sign-off groups.
 - ``views_check.rst``: the hand-off views at a one-instance top, the clock
-  arrival that the port budgets count from, the comparison without CRPR and
-  the resets listed apart.
+  arrival that the port budgets count from, the comparison without CRPR, the
+  resets listed apart, the model writer's missing arcs, the trial top level
+  with the abstract's pin windows, and the ``shift`` models.
 - ``closure.rst``: the changes from release-1 to the signed-off layout, and
   the excerpts of record-2 (worst paths, hold margin by class, cells added
   after synthesis).

@@ -249,7 +249,17 @@ carry. Its model slack is 75 to 174 ps above the block's, so it is listed
 apart with those exceptions, as the resets are, and not judged. The
 integration notes (section 7) tell the top to give it the same exceptions.
 
-8. Open
+8. Release 1.1
+==============
+
+The release run release-3 (commit 1f52378) ran the target after sign-off on
+the same layout. The trial top level passed on the views (242 of 242 nets,
+59 of 59 supply straps, 0 violations) and failed on the merged abstract (1
+violation). The abstract and GDS checks passed, and the port timing gave the
+figures of sections 4 and 7 in both modes. ``make probe-model-arcs`` on its
+views gave the lines of section 5.
+
+9. Open
 =======
 
 The five sample inputs above, in both modes. The trial's top places its pins
