@@ -2,10 +2,7 @@
 # model_arc_probe.tcl: output-to-output arcs in the written timing model
 #==============================================================================
 # CORNER (ss or ff) is loaded alone with the model's own constraints (SDC),
-# as in the session that writes the views. The input ports' setup and hold
-# slack is taken with every output-to-output cell arc timed and again with
-# those arcs disabled, and a model written with them disabled goes to
-# MODEL_OUT, to be compared with the view's model by model_arc_probe.py.
+# as in the session that writes the views.
 source flow/settings.tcl
 
 set corner $::env(CORNER)

@@ -1,12 +1,8 @@
 #==============================================================================
 # top_trial.tcl: route a trial top level to every block pin
 #==============================================================================
-# The block's abstract (LEF) is placed in a die 30 um larger on every side,
-# with one top pin for each of its ports and a grid of M8 and M9 straps every
-# 30 um, joined to the block's M7 supply straps. Every signal net is routed.
-# The trial passes with every signal net wired, every supply strap of the
-# block joined by a via, no violation in the router's check of the whole top
-# and no wiring fault.
+# LEF is the block's abstract, TECH_LEF the technology with OVERLAP enabled
+# and WRAPPER the one-instance top.
 source flow/settings.tcl
 
 set out $::env(OUT)
@@ -126,6 +122,7 @@ foreach line [split [read $report] \n] {
 }
 close $report
 
+# Every net wired, every supply strap joined, a clean top
 set verdict [expr {$signal > 0 && $wired == $signal && $straps > 0 && $joined == $straps
                    && $violations == 0 && $faults == 0 ? "PASS" : "FAIL"}]
 set channel [open $out w]
