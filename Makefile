@@ -400,7 +400,7 @@ KIT_CELLS   := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SRAM_MODELS := tb/models/fakeram7_256x256.sv tb/models/fakeram7_64x256.sv
 RTL_CELLS   := $(SIM_LIBRARY) $(KIT_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(SIM_LIBRARY) $(KIT_CELLS)/asap7sc7p5t_AO_RVT_TT_201020.v
 
-.PHONY: check-model function early power-corners xcheck bench-faults scan-sim check-depth ci signoff
+.PHONY: check-model function early power-corners xcheck bench-faults prove-mutants scan-sim check-depth ci signoff
 
 check-model:
 	python3 tests/check_model.py
@@ -459,6 +459,21 @@ bench-faults:
 	@! sed -n '1,/$(DRY_PULSES)/p' $(BENCH_WINDOW)/run.log | grep -q "a_pipe_depth"
 	@sed -n '/$(DRY_PULSES)/,$$p' $(BENCH_WINDOW)/run.log | grep -m 1 "u_mac_array.a_pipe_depth"
 	@echo "bench-faults: a_pipe_depth failed on the short reset window, first at a pulse that cut weights in flight"
+
+#------------------------------------------------------------------------------
+# Proofs of surviving mutants
+#------------------------------------------------------------------------------
+# The gate-write mutant of the requantizer is proved equal to the design at
+# the lanes' gate inputs, and the same job must fail on a gate-write enable
+# stuck at 0.
+PROVE_DIR = build/prove_mutants
+
+prove-mutants:
+	@mkdir -p $(PROVE_DIR)
+	@tests/mutants/prove_gate_write.sh tests/faults/mutant_105_gate_write.patch $(PROVE_DIR)/gate_write
+	@! tests/mutants/prove_gate_write.sh tests/faults/mutant_105_gate_never.patch $(PROVE_DIR)/gate_never > $(PROVE_DIR)/gate_never.log 2>&1
+	@grep "prove_gate_write: miter FAIL" $(PROVE_DIR)/gate_never.log
+	@echo "prove-mutants: the gate-write mutant was proved, and the proof failed on the stuck-at-0 enable"
 
 #------------------------------------------------------------------------------
 # Scan shift through every chain of the final netlist
