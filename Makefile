@@ -463,17 +463,21 @@ bench-faults:
 #------------------------------------------------------------------------------
 # Proofs of surviving mutants
 #------------------------------------------------------------------------------
-# The gate-write mutant of the requantizer is proved equal to the design at
-# the lanes' gate inputs, and the same job must fail on a gate-write enable
-# stuck at 0.
+# The slot mutant of the sequencer is proved equal to the sequencer at its
+# ports but act_tag, and the gate-write mutant of the requantizer equal to
+# the design at the lanes' gate inputs. Each job must also fail on a mutant
+# of the same module that does change them.
 PROVE_DIR = build/prove_mutants
 
 prove-mutants:
 	@mkdir -p $(PROVE_DIR)
+	@tests/mutants/prove_slot_hold.sh tests/faults/mutant_92_slot_hold.patch $(PROVE_DIR)/slot_hold
+	@! tests/mutants/prove_slot_hold.sh tests/faults/mutant_92_half_hold.patch $(PROVE_DIR)/half_hold > $(PROVE_DIR)/half_hold.log 2>&1
+	@grep "prove_slot_hold: dprove FAIL" $(PROVE_DIR)/half_hold.log
 	@tests/mutants/prove_gate_write.sh tests/faults/mutant_105_gate_write.patch $(PROVE_DIR)/gate_write
 	@! tests/mutants/prove_gate_write.sh tests/faults/mutant_105_gate_never.patch $(PROVE_DIR)/gate_never > $(PROVE_DIR)/gate_never.log 2>&1
 	@grep "prove_gate_write: miter FAIL" $(PROVE_DIR)/gate_never.log
-	@echo "prove-mutants: the gate-write mutant was proved, and the proof failed on the stuck-at-0 enable"
+	@echo "prove-mutants: both mutants were proved, and each proof failed on its planted fault"
 
 #------------------------------------------------------------------------------
 # Scan shift through every chain of the final netlist
