@@ -465,8 +465,10 @@ bench-faults:
 #------------------------------------------------------------------------------
 # The slot mutant of the sequencer is proved equal to the sequencer at its
 # ports but act_tag, and the gate-write mutant of the requantizer equal to
-# the design at the lanes' gate inputs. Each job must also fail on a mutant
-# of the same module that does change them.
+# the design at the lanes' gate inputs. The window_read mutant of the weight
+# store is proved equal at the APB ports and toward the engine, under the
+# specified clock rates. Each job must also fail on a mutant of the same
+# module that does change them.
 PROVE_DIR = build/prove_mutants
 
 prove-mutants:
@@ -477,7 +479,10 @@ prove-mutants:
 	@tests/mutants/prove_gate_write.sh tests/faults/mutant_105_gate_write.patch $(PROVE_DIR)/gate_write
 	@! tests/mutants/prove_gate_write.sh tests/faults/mutant_105_gate_never.patch $(PROVE_DIR)/gate_never > $(PROVE_DIR)/gate_never.log 2>&1
 	@grep "prove_gate_write: miter FAIL" $(PROVE_DIR)/gate_never.log
-	@echo "prove-mutants: both mutants were proved, and each proof failed on its planted fault"
+	@tests/mutants/prove_window_read.sh tests/faults/mutant_22_write_read.patch $(PROVE_DIR)/write_read
+	@! tests/mutants/prove_window_read.sh tests/faults/mutant_22_read_never.patch $(PROVE_DIR)/read_never > $(PROVE_DIR)/read_never.log 2>&1
+	@grep "prove_window_read: miter FAIL" $(PROVE_DIR)/read_never.log
+	@echo "prove-mutants: all three mutants were proved, and each proof failed on its planted fault"
 
 #------------------------------------------------------------------------------
 # Scan shift through every chain of the final netlist
