@@ -7,6 +7,7 @@
     "rtl/nbc_sram_256x256.sv",
     "rtl/nbc_sram_64x256.sv",
     "rtl/nbc_apb_regs.sv",
+    "rtl/nbc_sample_slice.sv",
     "rtl/nbc_frontend.sv",
     "rtl/nbc_ctc_decoder.sv",
     "rtl/nbc_mac_lane.sv",

@@ -67,9 +67,13 @@ TDATA[63:41]    ignored
 TUSER[15:0]     read tag of the chunk
 ==============  =====================================================
 
-Each sample beat carries four int16 samples, sample ``4n + j`` of the chunk in
-TDATA[16j+15:16j]. Samples past ``5T - 1`` in the last beat are ignored. On a
-sample beat TUSER is ignored, bit 16 included.
+Each sample beat carries four int16 samples, sample ``4n + j`` of the chunk
+in TDATA[16j+15:16j]. Samples past ``5T - 1`` in the last beat are ignored.
+TUSER bit 16 must be 0 on every beat but a header. Inside a chunk that the
+front end has taken, TUSER is ignored on a sample beat, bit 16 included, but
+after a core reset the next beat with bit 16 set is taken as a header
+(section 5.2), so a sample beat of a cut chunk that carried it would start a
+chunk that was never sent.
 
 2.2 Framing
 -----------
@@ -90,10 +94,41 @@ header is expected
 ========================================  ===============================================================
 
 A header is expected after reset and after each TLAST. While a header is
-expected and CTRL.ENABLE is 0 (as seen in the core), TREADY is low. Inside a
-chunk TREADY is low while the front end's window is full, which happens
-outside the front-end phase and whenever the source runs ahead of the lanes.
-A chunk is processed whole before the next header is accepted.
+expected and CTRL.ENABLE is 0 (as seen in the core), the front end takes no
+beat. Inside a chunk the front end takes no beat while its window is full,
+which happens outside the front-end phase and whenever the source runs ahead
+of the lanes. A chunk is processed whole before the front end takes the next
+header.
+
+2.3 Register slice
+------------------
+
+The stream enters through a register slice of two beats at the block's edge
+(``nbc_sample_slice``), and the front end takes its beats from the slice.
+Every input of the stream reaches the slice's registers through their load
+selects alone, with no arithmetic on the way, and TREADY is driven by a
+register. TVALID drives only the slice's valid flags and TREADY. The slice hands the beats on in the order in which
+they were accepted, and never loses, repeats or reorders one, whatever the
+pattern of TVALID. Its rules are listed in the following table.
+
+==========================================  ===============================================================
+Case                                        Outcome
+==========================================  ===============================================================
+TREADY in a cycle                           high exactly when the slice holds fewer than two beats at the
+                                            start of the cycle, the core is not in reset and no reset
+                                            marker was pending in the cycle before (section 5.2)
+beat accepted in cycle ``n``                offered to the front end from cycle ``n + 1``, once the beats
+                                            accepted before it have been taken
+front end taking a beat in every cycle      the slice accepts one beat a cycle without a gap
+front end taking no beat                    the slice fills to two beats, and TREADY is low from the cycle
+                                            after the one in which the second is accepted
+==========================================  ===============================================================
+
+A beat accepted at the port is therefore one cycle later at the front end
+than it would be without the slice, and while the front end takes nothing
+(CTRL.ENABLE at 0 with a header expected, or outside the front-end phase) two
+beats wait in the slice. A chunk is taken by the front end when its header
+is, and a header held in the slice does not start a chunk.
 
 3. Base-call stream
 ===================
@@ -161,7 +196,10 @@ A write to STATUS ends with PSLVERR and has no effect.
 ENABLE lets the engine accept chunks. Cleared, it stops the engine at the next
 chunk boundary: the chunk in progress, its output included, completes.
 STOPPED reads 1 when the core sees ENABLE at 0 and no chunk is in progress
-(no header accepted whose chunk has not been computed in full).
+(no header taken by the front end whose chunk has not been computed in full).
+Beats held in the register slice (section 2.3), a header among them, do not
+clear STOPPED, and they are handed to the front end in order once ENABLE is
+set again.
 CORE_RESET reads 1 from the moment the APB side sees the core's reset flag
 until the flag is cleared (section 5.2). Both status bits take about three
 ``pclk`` cycles to follow the core.
@@ -209,8 +247,8 @@ reset: TREADY, TVALID and PREADY are low during it.
 5.2 Core reset alone
 --------------------
 
-A core reset drops the chunk in progress and every base not yet sent, and
-clears the staging register. A window write that ends with PSLVERR because of
+A core reset drops the chunk in progress, the beats held in the register
+slice and every base not yet sent, and clears the staging register. A window write that ends with PSLVERR because of
 a core reset must therefore be repeated from word 0 of its row. The weights and parameters in the SRAMs are
 kept, and so is CTRL. The outcome is listed in the following table.
 
@@ -218,8 +256,9 @@ kept, and so is CTRL. The outcome is listed in the following table.
 Case                                          Outcome
 ============================================  ==================================================================
 base-call stream after the reset              one TLAST beat with the reset marker set, tag 0, before anything else
-meaning of the marker                         it ends every chunk whose header was accepted before the reset and
-                                              whose TLAST beat was not sent
+meaning of the marker                         it ends every chunk whose header was accepted at the port before the
+                                              reset and whose TLAST beat was not sent, a header dropped from the
+                                              register slice included
 sample stream after the reset                 TREADY stays low until the marker beat is accepted, then a header is
                                               expected (beats without TUSER bit 16 are dropped)
 window access outstanding at the reset        ends with PSLVERR; an access that the core performed before its reset
@@ -249,10 +288,12 @@ two cycles (two edges)        4                    as any core reset
 ============================  ===================  ===================================================
 
 For each of them the output FIFO is emptied and its bases are dropped, the
-next beat of the base-call stream is the reset marker, and ``s_axis_tready``
-is low from the first edge in reset until the marker beat is accepted. Beats
-taken between the fall of ``rst_n`` and the first edge in reset belong to the
-dropped chunk. A beat offered on the sample stream in the first cycle after
+register slice is emptied and its beats are dropped, the next beat of the
+base-call stream is the reset marker, and ``s_axis_tready`` is low from the
+first edge in reset until the marker beat is accepted. Beats accepted between
+the fall of ``rst_n`` and the first edge in reset belong to the dropped
+chunk, and so does a beat held in the slice when the pulse arrives, whether
+it is a header, a sample beat or a chunk's TLAST beat. A beat offered on the sample stream in the first cycle after
 the logic leaves reset is held off while the marker is pending, and is then
 handled as after any reset (a beat without TUSER bit 16 is dropped).
 

@@ -198,6 +198,7 @@ The RTL has one module per file. The units are listed in the following table.
 ==================  =========================================  ==========================================================
 Unit                Module                                     Function
 ==================  =========================================  ==========================================================
+sample slice        ``nbc_sample_slice``                       two-beat register slice at the sample pins
 front end           ``nbc_frontend``                           header capture, normalization, 20-sample window
 MAC lanes           ``nbc_mac_array``, ``nbc_mac_lane``        9-bit by 8-bit multiply, 24-bit accumulate, reduction tree
 requantizer         ``nbc_requant``                            snapshot, four scale units, 32-wide rescale path
@@ -274,6 +275,29 @@ lanes' 16-bit bias registers. Its scale words are read when its snapshot is
 taken. At a depthwise rate three groups are in flight, and a scale loaded
 with the bias would overwrite one still in use.
 
+The sample path starts at a register slice of two beats at the pins (the
+interface specification, section 2.3), so that every sample input ends at a
+register and the header arithmetic starts from one. A sample beat's samples
+then pass the stages listed in the following table, one sample a cycle. The
+cycles count from the cycle in which the beat is accepted at the port, for
+the first sample of a beat that the front end takes at once.
+
+=====  ==============================================================  ==============================
+Cycle  Stage                                                           Register
+=====  ==============================================================  ==============================
+0      handshake at the port                                           slice, main or spare beat
+1      front end takes the beat (a header: ``T``, offset, scale, tag)  beat buffer, header fields
+2      first sample issued, difference to the offset (17 bits)         ``difference``
+3      product with the two halves of the scale                        ``part_low``, ``part_high``
+4      sum of the halves                                               ``product``
+5      round half to even at bit 15                                    ``rounded``
+6      saturation to INT8                                              staging byte
+=====  ==============================================================  ==============================
+
+The slice adds one cycle to this path. Five staging bytes shift into the
+20-byte window together when the window is free, and the lanes read the
+window for the front-end convolution.
+
 7. Schedule and throughput
 ==========================
 
@@ -282,8 +306,10 @@ with the bias would overwrite one still in use.
 
 A chunk runs in eleven phases: the front end, then for each block the fused
 sub-layers, the squeeze-excitation and the rescale pass, then the final
-layer. The front end stalls the sample stream (TREADY low) outside its
-phase, except while it drops surplus beats of the current chunk.
+layer. The front end stalls the sample stream outside its phase, except
+while it drops surplus beats of the current chunk. The register slice then
+fills to two beats, and TREADY is low until the front end takes beats
+again.
 
 7.2 Fused sub-layers
 --------------------
@@ -405,7 +431,8 @@ buffers stand in a row along the north edge of the west leg, also in facing
 pairs, and the strip between that row and the notch edge is blocked. The
 lanes, requantizer and sequencer lie at the joint of the L, with the line
 buffer beside the lanes. The front end lies at the notch's vertical edge,
-with the sample pins on it. The decoder lies in the south-west corner under
+with the sample pins on it, and the register slice's flops stand in a strip
+along that edge beside the pins. The decoder lies in the south-west corner under
 its pins on the south edge. APB, the clocks, the resets and the scan pins
 enter on the west edge, ``clk`` at the height of the joint.
 

@@ -89,6 +89,8 @@ module nbc_ctc_decoder (
   logic [3:0]         read_pointer;
   logic [4:0]         count;
   logic [4:0]         count_next;
+  logic [4:0]         stored;
+  logic               popped;
   logic               pop;
   beat_t              head;
   logic [2:0]         in_flight;
@@ -327,17 +329,23 @@ module nbc_ctc_decoder (
     assign entry_data[e] = entry;
   end
 
+  // A pop is taken off the count a cycle late, so that TREADY reaches no
+  // adder: the timing models of the block leave out the adders'
+  // output-to-output arcs.
+  assign stored     = count - 5'(popped);
   assign head       = entry_data[read_pointer];
-  assign pop        = (count != 5'd0) & ~marker_pending & (~m_axis_tvalid | m_axis_tready);
-  assign count_next = count + 5'(push) - 5'(pop);
+  assign pop        = (stored != 5'd0) & ~marker_pending & (~m_axis_tvalid | m_axis_tready);
+  assign count_next = stored + 5'(push);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       write_pointer <= '0;
       read_pointer  <= '0;
       count         <= '0;
+      popped        <= 1'b0;
     end else begin
-      count <= count_next;
+      count  <= count_next;
+      popped <= pop;
       if (push) begin
         write_pointer <= write_pointer + 4'd1;
       end
@@ -351,7 +359,7 @@ module nbc_ctc_decoder (
   // TREADY only selects between two precomputed limits.
   assign in_flight = 3'(s1_logits | s1_end) + 3'(s2_logits | s2_end) + 3'(s3_logits | s3_end)
                    + 3'(s4_logits | s4_end);
-  assign committed = 6'(count) + 6'(push) + 6'(in_flight) + 6'(logits_valid | chunk_end);
+  assign committed = 6'(stored) + 6'(push) + 6'(in_flight) + 6'(logits_valid | chunk_end);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -404,7 +412,7 @@ module nbc_ctc_decoder (
   // ---------------------------------------------------------------------------
 
   a_no_overflow:  assert property (@(posedge clk) disable iff (rst !== 1'b0)
-                                   push |-> count < 5'(DEPTH));
+                                   push |-> stored < 5'(DEPTH));
   a_one_beat:     assert property (@(posedge clk) disable iff (rst !== 1'b0)
                                    !(logits_valid && chunk_end));
   a_output_holds: assert property (@(posedge clk) disable iff (rst !== 1'b0)

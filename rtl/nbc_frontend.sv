@@ -6,7 +6,6 @@ module nbc_frontend (
   input  logic         clk,
   input  logic         rst,
   input  logic         enable,
-  input  logic         hold_ready,
 
   input  logic [63:0]  s_axis_tdata,
   input  logic [16:0]  s_axis_tuser,
@@ -249,7 +248,7 @@ module nbc_frontend (
     if (rst) begin
       s_axis_tready <= 1'b0;
     end else begin
-      s_axis_tready <= ready_next & ~hold_ready;
+      s_axis_tready <= ready_next;
     end
   end
 

@@ -53,6 +53,13 @@ module nemours_bc (
   logic [31:0]  win_rdata;
   logic         window_busy;
 
+  // Sample slice
+  logic [63:0]  beat_tdata;
+  logic [16:0]  beat_tuser;
+  logic         beat_tlast;
+  logic         beat_tvalid;
+  logic         beat_tready;
+
   // Front end
   logic         accept_header;
   logic         hdr_valid;
@@ -208,19 +215,34 @@ module nemours_bc (
   );
 
   // ---------------------------------------------------------------------------
-  // Front end
+  // Sample slice and front end
   // ---------------------------------------------------------------------------
 
-  nbc_frontend u_frontend (
+  nbc_sample_slice u_sample_slice (
     .clk           (clk),
     .rst           (rst),
-    .enable        (enable),
     .hold_ready    (marker_pending),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tuser  (s_axis_tuser),
     .s_axis_tlast  (s_axis_tlast),
     .s_axis_tvalid (s_axis_tvalid),
     .s_axis_tready (s_axis_tready),
+    .beat_tdata    (beat_tdata),
+    .beat_tuser    (beat_tuser),
+    .beat_tlast    (beat_tlast),
+    .beat_tvalid   (beat_tvalid),
+    .beat_tready   (beat_tready)
+  );
+
+  nbc_frontend u_frontend (
+    .clk           (clk),
+    .rst           (rst),
+    .enable        (enable),
+    .s_axis_tdata  (beat_tdata),
+    .s_axis_tuser  (beat_tuser),
+    .s_axis_tlast  (beat_tlast),
+    .s_axis_tvalid (beat_tvalid),
+    .s_axis_tready (beat_tready),
     .accept_header (accept_header),
     .hdr_valid     (hdr_valid),
     .hdr_count     (hdr_count),
