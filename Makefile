@@ -434,12 +434,13 @@ xcheck:
 	@echo "xcheck: passed, and failed on the planted fault"
 
 #------------------------------------------------------------------------------
-# Testbench reset rule on a planted fault
+# Testbench rules on planted faults
 #------------------------------------------------------------------------------
 # The core_reset run, with its long reset and short pulses, must fail on a
 # copy whose reset synchronizer has one stage too many. It must also fail on
 # a copy whose lanes check the pipe depth one cycle too soon after a reset,
-# at the pulses that cut weights in flight and not before them.
+# at the pulses that cut weights in flight and not before them. The slice
+# run must fail on a copy whose register slice loses its spare beat.
 BENCH_FAULTS = build/bench_faults
 BENCH_WINDOW = build/bench_faults_window
 BENCH_RUN    = $(SIM) $(SIM_ARGS) $(RTL_FILES) $(SRAM_MODELS) $(RTL_CELLS) tb/nbc_tb.sv $(SIM_TOP) nbc_tb
@@ -459,6 +460,12 @@ bench-faults:
 	@! sed -n '1,/$(DRY_PULSES)/p' $(BENCH_WINDOW)/run.log | grep -q "a_pipe_depth"
 	@sed -n '/$(DRY_PULSES)/,$$p' $(BENCH_WINDOW)/run.log | grep -m 1 "u_mac_array.a_pipe_depth"
 	@echo "bench-faults: a_pipe_depth failed on the short reset window, first at a pulse that cut weights in flight"
+
+	@rm -rf $(BENCH_FAULTS)/slice && mkdir -p $(BENCH_FAULTS)/slice/tests && cp -r rtl tb $(BENCH_FAULTS)/slice/ && cp -r tests/cases $(BENCH_FAULTS)/slice/tests/
+	@cd $(BENCH_FAULTS)/slice && patch -p1 -s < $(CURDIR)/tests/faults/slice_spare_lost.patch
+	@cd $(BENCH_FAULTS)/slice && ! $(BENCH_RUN) +test=slice +pclk_ns=2.5 +load_pclk=clk > run.log 2>&1
+	@grep "BENCH FAIL slice: s_axis TREADY high with two beats held in the register slice" $(BENCH_FAULTS)/slice/run.log
+	@echo "bench-faults: the register slice rule failed on the lost spare beat"
 
 #------------------------------------------------------------------------------
 # Proofs of surviving mutants

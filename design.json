@@ -65,7 +65,8 @@
       "+test=core_reset +pclk_ns=2.5 +load_pclk=clk",
       "+test=apb_reset +pclk_ns=2.5 +load_pclk=clk",
       "+test=apb +pclk_ns=2.5 +load_pclk=clk",
-      "+test=short_core_reset"
+      "+test=short_core_reset",
+      "+test=slice +pclk_ns=2.5 +load_pclk=clk"
     ]
   },
   "spec": "doc/specification.rst",

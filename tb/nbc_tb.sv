@@ -19,6 +19,7 @@ module nbc_tb;
   localparam int          DRIP_CYCLES     = 200;
   localparam int          T2_HOLD_CYCLES  = 6000;
   localparam int          STARVE_CYCLES   = 600;
+  localparam int          STATUS_POLLS    = 80;
   localparam real         APB_DRIVE_NS    = 0.1;
   localparam logic [15:0] CTRL_ADDR       = 16'hC000;
   localparam logic [15:0] STATUS_ADDR     = 16'hC004;
@@ -233,14 +234,23 @@ module nbc_tb;
   longint header_cycle      = 0;
   int  junk_dropped         = 0;
   bit  source_in_chunk      = 1'b0;
+  int  source_pattern       = 0;
+  int  source_pattern_bits  = 0;
+  int  source_withdraw_percent = 0;
+  int  source_withdrawn     = 0;
+  int  source_gaps_ready    = 0;
 
-  // Control shadow, for the rule that TREADY stays low while a header is
-  // expected and ENABLE is 0
+  // Control shadow, for the rule that the front end takes no beat while a
+  // header is expected and ENABLE is 0
   bit      ctrl_enable      = 1'b0;
   realtime ctrl_change_time = 0;
 
   function automatic bit enable_low_settled();
     return !ctrl_enable && ($realtime - ctrl_change_time > 12.0 * pclk_period_ns + 20.0);
+  endfunction
+
+  function automatic bit enable_high_settled();
+    return ctrl_enable && ($realtime - ctrl_change_time > 12.0 * pclk_period_ns + 20.0);
   endfunction
 
   // =========================================================================
@@ -274,6 +284,7 @@ module nbc_tb;
   int core_fall_edges   = 0;
   int core_low_edges    = 0;
   bit marker_was_owed   = 1'b1;
+  bit marker_before     = 1'b1;
   bit pulse_first_cycle = 1'b0;
 
   always @(negedge rst_n) core_fall_pending = 1'b1;
@@ -361,23 +372,134 @@ module nbc_tb;
     m_axis_tready <= core_checks_on && (ready || sink_hold_ready);
   endfunction
 
+  // =========================================================================
+  // Register slice model
+  // =========================================================================
+
+  // The front end's handshake with the slice is inside the design, so the
+  // bench keeps the set of beat counts (0, 1 or 2) that the slice can hold,
+  // given what the ports have shown. TREADY tells whether the count is 2,
+  // and a cycle in which no count fits the slice's rules fails.
+  logic [2:0]  slice_counts      = 3'b001;
+  logic [2:0]  slice_judged      = 3'b001;
+  int          slice_accepted    = 0;
+  input_beat_t slice_beats [0:3];
+  bit          slice_opens [0:3];
+  input_beat_t reset_held  [$];
+  bit          reset_held_known  = 1'b1;
+  string       reset_held_text   = "nothing";
+  int          headers_at_reset  = 0;
+  int          slice_full_cycles = 0;
+  int          slice_full_run    = 0;
+  int          slice_longest_full = 0;
+
+  // The oldest of held beats reaches the front end in a header-expected
+  // state, and ENABLE has been 0 long enough to be seen in the core
+  function automatic bit front_end_stalled(input int held);
+    return enable_low_settled() && slice_opens[(slice_accepted - held) % 4];
+  endfunction
+
+  function automatic string beat_kind(input input_beat_t beat, input bit opens);
+    if (opens && beat[80] && beat[81]) return $sformatf("header with TLAST (tag %04h)", beat[79:64]);
+    if (opens && beat[80]) return $sformatf("header (tag %04h, T = %0d)", beat[79:64], beat[40:32]);
+    if (opens) return beat[81] ? "junk TLAST beat" : "junk beat";
+    return beat[81] ? "TLAST beat" : "sample beat";
+  endfunction
+
+  function automatic string counts_text(input logic [2:0] counts);
+    string text = "";
+    for (int held = 0; held <= 2; held++)
+      if (counts[held]) text = {text, text == "" ? "" : " or ", $sformatf("%0d", held)};
+    return text;
+  endfunction
+
+  function automatic void slice_judge();
+    logic [2:0] fits;
+    string      story;
+    fits  = slice_counts & (s_axis_tready ? 3'b011 : 3'b100);
+    story = $sformatf("%0d beats accepted since the core reset", slice_accepted);
+    if (fits == '0) begin
+      if (s_axis_tready && front_end_stalled(2))
+        fail($sformatf("s_axis TREADY high with two beats held in the register slice while a header is expected and ENABLE is 0 (%s)",
+                       story));
+      if (s_axis_tready)
+        fail($sformatf("s_axis TREADY high with two beats held in the register slice (%s)", story));
+      fail($sformatf("s_axis TREADY low with %s beats held in the register slice (%s)", counts_text(slice_counts), story));
+    end
+    slice_counts = fits;
+    slice_judged = fits;
+    slice_full_run = fits == 3'b100 ? slice_full_run + 1 : 0;
+    if (fits == 3'b100) slice_full_cycles++;
+    if (slice_full_run > slice_longest_full) slice_longest_full = slice_full_run;
+  endfunction
+
+  function automatic string slice_text(input logic [2:0] counts);
+    string text;
+    int    held;
+    if (!$onehot(counts)) return $sformatf("%s beats", counts_text(counts));
+    held = 0;
+    while (!counts[held]) held++;
+    if (held == 0) return "nothing";
+    text = "";
+    for (int i = held; i > 0; i--)
+      text = {text, text == "" ? "" : ", ",
+              beat_kind(slice_beats[(slice_accepted - i) % 4], slice_opens[(slice_accepted - i) % 4])};
+    return text;
+  endfunction
+
+  // What the slice held at the first edge in reset, where the reset drops it
+  function automatic void slice_note_reset(input bit accepted, input input_beat_t beat);
+    int held;
+    reset_held.delete();
+    reset_held_known = $onehot(slice_counts);
+    reset_held_text  = slice_text(slice_counts);
+    if (reset_held_known) begin
+      held = 0;
+      while (!slice_counts[held]) held++;
+      for (int i = held; i > 0; i--) reset_held.push_back(slice_beats[(slice_accepted - i) % 4]);
+    end
+    if (accepted) reset_held_text = {reset_held_text, "; accepted at that edge: ", beat_kind(beat, !source_in_chunk)};
+  endfunction
+
+  function automatic void slice_advance(input bit accepted, input input_beat_t beat);
+    logic [2:0] next;
+    next = '0;
+    for (int held = 0; held <= 2; held++) begin
+      if (!slice_counts[held]) continue;
+      if (held + int'(accepted) <= 2) next[held + int'(accepted)] = 1'b1;
+      if (held > 0 && !front_end_stalled(held)) next[held + int'(accepted) - 1] = 1'b1;
+    end
+    if (accepted) begin
+      slice_beats[slice_accepted % 4] = beat;
+      slice_opens[slice_accepted % 4] = !source_in_chunk;
+      slice_accepted++;
+    end
+    if (next == '0) fail("s_axis beat accepted with two beats held in the register slice");
+    slice_counts = next;
+  endfunction
+
   function automatic void source_step();
     bit          accepted;
     bit          present;
     input_beat_t beat;
     accepted = s_axis_tvalid && s_axis_tready;
+    beat     = accepted ? source_queue[0] : '0;
+    if (!s_axis_tvalid && s_axis_tready && source_queue.size() != 0) source_gaps_ready++;
 
     if (core_checks_on) begin
       if (core_outputs_reset() && s_axis_tready)
         fail($sformatf("s_axis TREADY high while the core is in reset (%s)", core_reset_edge()));
       if (marker_was_owed && s_axis_tready)
         fail($sformatf("s_axis TREADY high before the reset marker was accepted (%s)", core_reset_edge()));
-      if (!source_in_chunk && enable_low_settled() && s_axis_tready)
-        fail("s_axis TREADY high while a header is expected and ENABLE is 0");
+      if (marker_before && s_axis_tready)
+        fail($sformatf("s_axis TREADY high in the cycle after the reset marker was accepted (%s)", core_reset_edge()));
+      if (!core_outputs_reset() && !marker_was_owed && !marker_before) slice_judge();
     end
+    if (core_fall_edges == 3) slice_note_reset(accepted, beat);
+    slice_advance(accepted, beat);
 
     if (accepted) begin
-      beat = source_queue.pop_front();
+      void'(source_queue.pop_front());
       source_accepted++;
       last_progress = cycle;
       if (source_in_chunk) begin
@@ -390,7 +512,14 @@ module nbc_tb;
         junk_dropped++;
       end
     end
-    if (core_fall_edges == 3) source_in_chunk = 1'b0;
+
+    // the first edge in reset empties the slice
+    if (core_fall_edges == 3) begin
+      source_in_chunk  = 1'b0;
+      headers_at_reset = headers_accepted;
+      slice_counts     = 3'b001;
+      slice_accepted   = 0;
+    end
 
     if (!s_axis_tvalid || accepted) begin
       present = 1'b0;
@@ -401,6 +530,8 @@ module nbc_tb;
         if (!source_rested && source_starve_permil > 0 && (next_random(source_rng) % 1000) < source_starve_permil)
           source_idle = source_starve_min
                       + int'(next_random(source_rng) % (source_starve_max - source_starve_min + 1));
+        else if (source_pattern_bits > 0)
+          present = source_pattern[int'(cycle % source_pattern_bits)];
         else if (source_rested || source_gap_percent == 0 || (next_random(source_rng) % 100) >= source_gap_percent)
           present = 1'b1;
       end
@@ -417,6 +548,13 @@ module nbc_tb;
         s_axis_tuser  <= 17'(next_random(source_rng));
         s_axis_tdata  <= {next_random(source_rng), next_random(source_rng)};
       end
+    end else if (source_withdraw_percent > 0 && (next_random(source_rng) % 100) < source_withdraw_percent) begin
+      // TVALID falls without a transfer, and the beat is offered again later
+      source_withdrawn++;
+      s_axis_tvalid <= 1'b0;
+      s_axis_tlast  <= 1'(next_random(source_rng));
+      s_axis_tuser  <= 17'(next_random(source_rng));
+      s_axis_tdata  <= {next_random(source_rng), next_random(source_rng)};
     end
   endfunction
 
@@ -438,6 +576,7 @@ module nbc_tb;
                        core_reset_edge()));
     end
 
+    marker_before   = marker_was_owed;
     marker_was_owed = marker_owed;
     sink_step();
     source_step();
@@ -628,6 +767,8 @@ module nbc_tb;
       fail($sformatf("CTRL reads 0x%08h, bits 31:1 must read 0", data));
     if (address[15:2] == STATUS_ADDR[15:2] && data[31:2] !== 30'h0)
       fail($sformatf("STATUS reads 0x%08h, bits 31:2 must read 0", data));
+    if (address[15:2] == STATUS_ADDR[15:2] && data[0] && enable_high_settled())
+      fail($sformatf("STATUS reads 0x%08h with ENABLE at 1, STOPPED must read 0", data));
   endtask
 
   task automatic reg_write(input logic [15:0] address, input logic [31:0] data);
@@ -640,7 +781,10 @@ module nbc_tb;
 
     // A register write may take effect when its access phase starts, a pclk
     // before PREADY ends it, so a set ENABLE counts from the start.
-    if (address[15:2] == CTRL_ADDR[15:2] && data[0]) ctrl_enable = 1'b1;
+    if (address[15:2] == CTRL_ADDR[15:2] && data[0] && !ctrl_enable) begin
+      ctrl_enable      = 1'b1;
+      ctrl_change_time = $realtime;
+    end
     apb_transfer(1'b1, address, data, rdata, error, aborted, waits);
     if (aborted) fail($sformatf("register write at 0x%04h ended by an APB reset", address));
     if (error !== 1'b0) fail($sformatf("register write at 0x%04h ended with PSLVERR", address));
@@ -854,16 +998,35 @@ module nbc_tb;
   // Pulse on rst_n that falls a fraction phase of a clk period after an edge
   // and is low on exactly edges clk edges. A starved source resumes at the
   // fall, and the sink is held ready from the fall until the marker is taken.
+  // With ENABLE at 1, STATUS is read back to back from the fall until the
+  // marker is taken, and STOPPED must read 0 throughout.
   task automatic clk_edge_pulse(input int edges, input real phase);
+    int markers;
     @(posedge clk);
     #(phase * clk_period_ns);
     source_idle       = 0;
     sink_hold_ready   = 1'b1;
     pulse_first_cycle = 1'b1;
-    core_reset_pulse((edges + (1.0 - phase) / 2.0) * clk_period_ns);
-    wait_clk(2);
-    if (core_low_edges != edges)
-      fail($sformatf("pulse meant for %0d clk edges was low on %0d", edges, core_low_edges));
+    markers           = markers_seen;
+    fork
+      begin
+        core_reset_pulse((edges + (1.0 - phase) / 2.0) * clk_period_ns);
+        wait_clk(2);
+        if (core_low_edges != edges)
+          fail($sformatf("pulse meant for %0d clk edges was low on %0d", edges, core_low_edges));
+      end
+      if (enable_high_settled()) poll_status(markers);
+    join
+  endtask
+
+  task automatic poll_status(input int markers);
+    logic [31:0] data;
+    int          after;
+    after = 0;
+    for (int i = 0; i < STATUS_POLLS && after < 4; i++) begin
+      reg_read(STATUS_ADDR, data);
+      if (markers_seen > markers) after++;
+    end
   endtask
 
   // =========================================================================
@@ -1061,7 +1224,7 @@ module nbc_tb;
   // waits on s_axis through the reset and must come out exact. The last
   // pulse is a long one at the point of the third, for contrast.
   task automatic pulses_in_flight();
-    int           offsets [9] = '{19, 118, 165, 268, 719, 1607, 2394, 2405, 165};
+    int           offsets [9] = '{20, 119, 166, 269, 720, 1608, 2395, 2406, 166};
     int           widths  [9] = '{0, 1, 2, 0, 1, 2, 0, 1, 40};
     real          phases  [9] = '{0.21, 0.56, 0.83, 0.44, 0.12, 0.67, 0.91, 0.35, 0.83};
     string        points  [9] = '{"the front end, first half",
@@ -1103,10 +1266,14 @@ module nbc_tb;
       wait_markers(markers + 1);
       taken = beats_checked - taken;
       sink_hold_ready = 1'b0;
+
+      // A T = 1 header accepted before the reset is dropped with the slice
+      // and its chunk is ended by the marker, so the chunk is sent again.
+      if (headers_at_reset > headers + 1) foreach (t1_beats[b]) source_queue.push_back(t1_beats[b]);
       foreach (t1_expect[b]) expect_queue.push_back(t1_expect[b]);
       wait_drained();
-      $display("%s: %0d-edge pulse %0d clk after the header, in %s: %0d beats out before the marker, T = 1 chunk exact",
-               run_name, widths[i], offsets[i], points[i], taken);
+      $display("%s: %0d-edge pulse %0d clk after the header, in %s: %0d beats out before the marker, slice held %s, T = 1 chunk exact",
+               run_name, widths[i], offsets[i], points[i], taken, reset_held_text);
     end
   endtask
 
@@ -1205,6 +1372,250 @@ module nbc_tb;
   endtask
 
   // -------------------------------------------------------------------------
+  // Register slice at the sample pins
+  // -------------------------------------------------------------------------
+
+  task automatic check_stopped_held(input int reads, input string what);
+    logic [31:0] status;
+    for (int i = 0; i < reads; i++) begin
+      reg_read(STATUS_ADDR, status);
+      if (status !== STOPPED)
+        fail($sformatf("STATUS reads 0x%08h with %s held in the register slice and ENABLE at 0, expected 0x1", status, what));
+    end
+  endtask
+
+  function automatic bit is_sample_beat(input input_beat_t beat);
+    return !beat[80] && !beat[81];
+  endfunction
+
+  // ENABLE at 0 with nothing in progress: the slice takes a junk beat and the
+  // T = 2 header, TREADY falls, and the source withdraws the next beat at
+  // random while it waits. STOPPED stays 1, and once ENABLE is set the junk
+  // beat is dropped and the chunk comes out exact.
+  task automatic slice_enable_hold();
+    int start;
+    start = source_accepted;
+    source_withdraw_percent = 30;
+    read_case("t2");
+    source_queue.push_back(junk_beat(1'b0));
+    send_case();
+    wait_clk(400);
+    if (source_accepted != start + 2 || beats_checked != 0 || s_axis_tready)
+      fail($sformatf("with ENABLE at 0 the slice took %0d beats and TREADY is %0d, expected 2 beats and TREADY low",
+                     source_accepted - start, s_axis_tready));
+    wait_stopped(200);
+    check_stopped_held(4, "a junk beat and a header");
+    if (source_withdrawn == 0) fail("no beat was withdrawn while TREADY was low");
+    source_withdraw_percent = 0;
+    set_enable(1'b1);
+    wait_drained();
+    $display("%s: junk beat and T = 2 header held with ENABLE at 0, STOPPED 1, %0d beats withdrawn, T = 2 chunk exact",
+             run_name, source_withdrawn);
+  endtask
+
+  // Patterns of TVALID against stalls of the output stream, of ENABLE and of
+  // the front end's window, each with chunks checked exactly
+  task automatic slice_patterns();
+    int first;
+    int start;
+
+    // TVALID in every other cycle, sink always ready
+    source_pattern      = 32'b01;
+    source_pattern_bits = 2;
+    sink_mode           = SINK_READY;
+    first = source_gaps_ready;
+    read_case("t1");
+    send_case();
+    read_case("t2");
+    send_case();
+    wait_drained();
+    if (source_gaps_ready == first) fail("TVALID never low with TREADY high and a beat to send");
+    $display("%s: TVALID in every other cycle, low in %0d cycles with TREADY high: T = 1 and T = 2 chunks exact",
+             run_name, source_gaps_ready - first);
+
+    // TVALID at random, withdrawn at random while TREADY is low, sink at random
+    source_pattern_bits     = 0;
+    source_gap_percent      = 50;
+    source_withdraw_percent = 25;
+    sink_mode               = SINK_RANDOM;
+    sink_ready_percent      = 30;
+    first = source_withdrawn;
+    read_case("t2");
+    send_case();
+    read_case("reset_after");
+    send_case();
+    read_case("t1");
+    send_case();
+    wait_drained();
+    if (source_withdrawn == first) fail("no beat was withdrawn while TREADY was low");
+    $display("%s: TVALID half the time, %0d beats withdrawn, sink ready 30%%: T = 2, T = 8 and T = 1 chunks exact",
+             run_name, source_withdrawn - first);
+
+    // Six T = 2 chunks at full rate into a held output stream: the FIFO
+    // fills, the engine waits, and the next header waits in the slice
+    source_gap_percent      = 0;
+    source_withdraw_percent = 0;
+    sink_mode               = SINK_ALLOW;
+    sink_allowance          = 0;
+    first = beats_checked;
+    slice_longest_full = 0;
+    read_case("t2");
+    repeat (6) send_case();
+    read_case("t1");
+    send_case();
+    for (int waited = 0; slice_full_run < 4000; waited++) begin
+      if (waited > 40000) fail("TREADY never stayed low for 4,000 cycles behind the held output stream");
+      @(posedge clk);
+    end
+    if (!m_axis_tvalid || beats_checked != first) fail("the output is not waiting on m_axis");
+    $display("%s: output held with %0d sample beats queued, slice holding %s", run_name, source_queue.size(), slice_text(slice_judged));
+    sink_low_min  = 300;
+    sink_low_max  = 1500;
+    sink_high_min = 1;
+    sink_high_max = 6;
+    sink_mode     = SINK_STRETCH;
+    wait_drained();
+    $display("%s: TREADY low for %0d cycles at most, six T = 2 chunks and the T = 1 chunk exact",
+             run_name, slice_longest_full);
+
+    // ENABLE cleared in a chunk, TVALID two cycles on and two off: the chunk
+    // completes, and the next header and a sample beat wait in the slice
+    source_pattern      = 32'b0110;
+    source_pattern_bits = 4;
+    sink_mode           = SINK_RANDOM;
+    sink_ready_percent  = 60;
+    start = source_accepted;
+    first  = headers_accepted;
+    read_case("t2");
+    send_case();
+    read_case("t1");
+    send_case();
+    wait_headers(first + 1);
+    set_enable(1'b0);
+    wait_stopped(2000);
+    wait_clk(300);
+    if (source_accepted != start + 4 + 2 || headers_accepted != first + 2)
+      fail($sformatf("%0d beats accepted after ENABLE was cleared in a T = 2 chunk, expected its 4 and 2 of the next",
+                     source_accepted - start));
+    check_stopped_held(3, "a header and a sample beat");
+    wait_clk(500);
+    set_enable(1'b1);
+    wait_drained();
+    source_pattern_bits = 0;
+    $display("%s: ENABLE cleared in a chunk with TVALID two on and two off: T = 2 chunk exact, T = 1 held, then exact",
+             run_name);
+  endtask
+
+  // Core reset pulses with beats held in the slice. The held beats are read
+  // from the slice model at the first edge in reset and must be the ones
+  // that the setup aims at. Each pulse is followed by an exact T = 1 chunk,
+  // sent again when its header went into the slice before the reset.
+  task automatic slice_pulse(input int edges, input real phase, input string aim);
+    int markers;
+    markers = markers_seen;
+    clk_edge_pulse(edges, phase);
+    wait_markers(markers + 1);
+    sink_hold_ready = 1'b0;
+    if (!reset_held_known || reset_held.size() == 0)
+      fail($sformatf("%0d-edge pulse meant to meet %s in the slice, which held %s", edges, aim, reset_held_text));
+    $display("%s: %0d-edge pulse %0.2f clk after an edge, slice held %s", run_name, edges, phase, reset_held_text);
+  endtask
+
+  task automatic slice_reset_pulses();
+    int           widths [4] = '{0, 1, 2, 40};
+    real          phases [12] = '{0.31, 0.58, 0.12, 0.77, 0.66, 0.24, 0.93, 0.45, 0.08, 0.52, 0.85, 0.37};
+    input_beat_t  t1_beats [$];
+    output_beat_t t1_expect [$];
+    input_beat_t  work_beats [$];
+    input_beat_t  last_header;
+    int           start;
+    int           target;
+    int           headers;
+
+    read_case("t1");
+    t1_beats  = case_beats;
+    t1_expect = case_expect;
+    read_case("workload");
+    for (int i = 0; i < beat_group_start(1); i++) work_beats.push_back(case_beats[i]);
+    sink_mode = SINK_READY;
+
+    // header and first sample beat held with ENABLE at 0; the TLAST beat
+    // left over is dropped once ENABLE is set
+    foreach (widths[w]) begin
+      set_enable(1'b0);
+      wait_stopped(2000);
+      start = source_accepted;
+      foreach (t1_beats[b]) source_queue.push_back(t1_beats[b]);
+      while (source_accepted < start + 2) @(posedge clk);
+      wait_clk(4);
+      if (s_axis_tready) fail("TREADY high with the T = 1 header and a sample beat held and ENABLE at 0");
+      slice_pulse(widths[w], phases[w], "a header");
+      if (reset_held.size() != 2 || reset_held[0] !== t1_beats[0] || reset_held[1] !== t1_beats[1])
+        fail($sformatf("the pulse met %s in the slice, not the T = 1 header and its first sample beat", reset_held_text));
+      wait_clk(100);
+      if (source_queue.size() != 0) fail("the T = 1 TLAST beat was not taken after the reset with ENABLE at 0");
+      set_enable(1'b1);
+      foreach (t1_beats[b]) source_queue.push_back(t1_beats[b]);
+      foreach (t1_expect[b]) expect_queue.push_back(t1_expect[b]);
+      wait_drained();
+    end
+
+    // a header with TLAST in front of the T = 1 header, held with ENABLE at 0
+    set_enable(1'b0);
+    wait_stopped(2000);
+    last_header = t1_beats[0] | (84'h1 << 81);
+    last_header[79:64] = 16'hB0A4;
+    source_queue.push_back(last_header);
+    foreach (t1_beats[b]) source_queue.push_back(t1_beats[b]);
+    start = source_accepted;
+    while (source_accepted < start + 2) @(posedge clk);
+    wait_clk(4);
+    slice_pulse(1, 0.71, "a header with TLAST");
+    if (reset_held.size() != 2 || reset_held[0] !== last_header || reset_held[1] !== t1_beats[0])
+      fail($sformatf("the pulse met %s in the slice, not a header with TLAST and the T = 1 header", reset_held_text));
+    set_enable(1'b1);
+    foreach (t1_beats[b]) source_queue.push_back(t1_beats[b]);
+    foreach (t1_expect[b]) expect_queue.push_back(t1_expect[b]);
+    wait_drained();
+
+    // sample beats, then the chunk's TLAST beat, held while the front end's
+    // window is full; the T = 1 chunk queued behind is offered through the reset
+    for (int k = 0; k < 8; k++) begin
+      start  = source_accepted;
+      headers = headers_accepted;
+      target  = k < 4 ? 13 : work_beats.size();
+      foreach (work_beats[b]) source_queue.push_back(work_beats[b]);
+      foreach (t1_beats[b]) source_queue.push_back(t1_beats[b]);
+      forever begin
+        @(negedge clk);
+        if (k < 4 && source_accepted >= start + target && !s_axis_tready) break;
+        if (k >= 4 && source_accepted == start + target && !s_axis_tready) break;
+        if (source_accepted > start + (k < 4 ? work_beats.size() - 1 : work_beats.size()))
+          fail("the slice was never full with the aimed beat last in it");
+      end
+      slice_pulse(widths[k % 4], phases[4 + k], k < 4 ? "sample beats" : "a TLAST beat");
+      foreach (reset_held[b])
+        if (k < 4 && !is_sample_beat(reset_held[b]))
+          fail($sformatf("the pulse met %s in the slice, not sample beats alone", reset_held_text));
+      if (k >= 4 && reset_held[reset_held.size() - 1] !== work_beats[work_beats.size() - 1])
+        fail($sformatf("the pulse met %s in the slice, not the workload chunk's TLAST beat", reset_held_text));
+      if (headers_at_reset > headers + 1) foreach (t1_beats[b]) source_queue.push_back(t1_beats[b]);
+      foreach (t1_expect[b]) expect_queue.push_back(t1_expect[b]);
+      wait_drained();
+    end
+  endtask
+
+  task automatic run_slice();
+    start_run();
+    load_image();
+    slice_enable_hold();
+    slice_patterns();
+    slice_reset_pulses();
+    $display("%s: TREADY judged low with two beats held in %0d cycles", run_name, slice_full_cycles);
+    finish_run();
+  endtask
+
+  // -------------------------------------------------------------------------
   // APB reset in mid-traffic and mid-write
   // -------------------------------------------------------------------------
 
@@ -1225,6 +1636,7 @@ module nbc_tb;
 
   task automatic run_apb_reset();
     int          headers_before;
+    int          chunk_ends [3];
     logic [31:0] rdata;
     logic        error;
     bit          aborted;
@@ -1242,6 +1654,7 @@ module nbc_tb;
     set_enable(1'b1);
     read_case("workload");
     send_case();
+    for (int c = 0; c <= 2; c++) chunk_ends[c] = beat_group_start(c);
     read_case("t2");
     send_case();
 
@@ -1261,9 +1674,11 @@ module nbc_tb;
     // the chunk in progress completes, the next waits
     wait_stopped(5000);
     check_idle_rows();
+    // the slice holds the next header and one sample beat, and takes no more
     wait_clk(3000);
-    if (headers_accepted != headers_before)
-      fail($sformatf("%0d headers taken after the APB reset cleared ENABLE", headers_accepted - headers_before));
+    if (headers_accepted != headers_before + 1 || source_accepted != chunk_ends[headers_before] + 2)
+      fail($sformatf("%0d beats and %0d headers accepted after the APB reset cleared ENABLE, expected 2 beats and 1 header",
+                     source_accepted - chunk_ends[headers_before], headers_accepted - headers_before));
     if (markers_seen != 1) fail("the APB reset disturbed the base-call stream");
     if (source_queue.size() == 0) fail("the whole input went through with ENABLE at 0");
     if (chunks_checked != headers_before)
@@ -1678,6 +2093,7 @@ module nbc_tb;
       "apb_reset":        run_apb_reset();
       "apb":              run_apb();
       "short_core_reset": run_short_core_reset();
+      "slice":            run_slice();
       default:            fail($sformatf("unknown test '%s'", test));
     endcase
   end
