@@ -475,19 +475,23 @@ bench-faults:
 # the design at the lanes' gate inputs. The window_read mutant of the weight
 # store is proved equal at the APB ports and toward the engine, under the
 # specified clock rates. Each job must also fail on a mutant of the same
-# module that does change them.
+# module that does change them. Each patch's header gives the mutant check's
+# description of its survivor, which is printed once the proof has passed.
 PROVE_DIR = build/prove_mutants
 
 prove-mutants:
 	@mkdir -p $(PROVE_DIR)
-	@tests/mutants/prove_slot_hold.sh tests/faults/mutant_92_slot_hold.patch $(PROVE_DIR)/slot_hold
-	@! tests/mutants/prove_slot_hold.sh tests/faults/mutant_92_half_hold.patch $(PROVE_DIR)/half_hold > $(PROVE_DIR)/half_hold.log 2>&1
+	@tests/mutants/prove_slot_hold.sh tests/faults/mutant_slot_hold.patch $(PROVE_DIR)/slot_hold
+	@sed '/^$$/q' tests/faults/mutant_slot_hold.patch
+	@! tests/mutants/prove_slot_hold.sh tests/faults/mutant_half_hold.patch $(PROVE_DIR)/half_hold > $(PROVE_DIR)/half_hold.log 2>&1
 	@grep "prove_slot_hold: dprove FAIL" $(PROVE_DIR)/half_hold.log
-	@tests/mutants/prove_gate_write.sh tests/faults/mutant_105_gate_write.patch $(PROVE_DIR)/gate_write
-	@! tests/mutants/prove_gate_write.sh tests/faults/mutant_105_gate_never.patch $(PROVE_DIR)/gate_never > $(PROVE_DIR)/gate_never.log 2>&1
+	@tests/mutants/prove_gate_write.sh tests/faults/mutant_gate_write.patch $(PROVE_DIR)/gate_write
+	@sed '/^$$/q' tests/faults/mutant_gate_write.patch
+	@! tests/mutants/prove_gate_write.sh tests/faults/mutant_gate_never.patch $(PROVE_DIR)/gate_never > $(PROVE_DIR)/gate_never.log 2>&1
 	@grep "prove_gate_write: miter FAIL" $(PROVE_DIR)/gate_never.log
-	@tests/mutants/prove_window_read.sh tests/faults/mutant_22_write_read.patch $(PROVE_DIR)/write_read
-	@! tests/mutants/prove_window_read.sh tests/faults/mutant_22_read_never.patch $(PROVE_DIR)/read_never > $(PROVE_DIR)/read_never.log 2>&1
+	@tests/mutants/prove_window_read.sh tests/faults/mutant_window_read_write.patch $(PROVE_DIR)/write_read
+	@sed '/^$$/q' tests/faults/mutant_window_read_write.patch
+	@! tests/mutants/prove_window_read.sh tests/faults/mutant_window_read_never.patch $(PROVE_DIR)/read_never > $(PROVE_DIR)/read_never.log 2>&1
 	@grep "prove_window_read: miter FAIL" $(PROVE_DIR)/read_never.log
 	@echo "prove-mutants: all three mutants were proved, and each proof failed on its planted fault"
 
