@@ -113,6 +113,67 @@ check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning
 
 #------------------------------------------------------------------------------
+# Sample slice beside its pins
+#------------------------------------------------------------------------------
+# The slice's flops are fenced into a strip of rows along the notch edge,
+# between the lowest and the highest sample pin, so that every sample input
+# has one short wire to its register.
+set pin_low  {}
+set pin_high {}
+foreach bterm [$block getBTerms] {
+    if {![string match s_axis_* [$bterm getName]]} continue
+    set box [$bterm getBBox]
+    if {$pin_low eq "" || [$box yMin] < $pin_low} {
+        set pin_low [$box yMin]
+    }
+    if {$pin_high eq "" || [$box yMax] > $pin_high} {
+        set pin_high [$box yMax]
+    }
+}
+if {$pin_low eq ""} {
+    error "place: no sample pins"
+}
+
+# Rows that reach the notch edge within two sites and lie beside the pins
+set notch_x   [lindex $notch 0]
+set site_dbu  [[[lindex [$block getRows] 0] getSite] getWidth]
+set strip_low  {}
+set strip_high {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMax] < $notch_x - 2 * $site_dbu} continue
+    if {[$box yMax] <= $pin_low || [$box yMin] >= $pin_high} continue
+    if {$strip_low eq "" || [$box yMin] < $strip_low} {
+        set strip_low [$box yMin]
+    }
+    if {$strip_high eq "" || [$box yMax] > $strip_high} {
+        set strip_high [$box yMax]
+    }
+    set strip_east [$box xMax]
+}
+if {$strip_low eq ""} {
+    error "place: no rows beside the sample pins"
+}
+set strip_west [expr {$strip_east - round($slice_strip_width * [$block getDbUnitsPerMicron])}]
+
+set region [odb::dbRegion_create $block sample_slice]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region $strip_west $strip_low $strip_east $strip_high
+set group [odb::dbGroup_create $region sample_slice]
+foreach inst [$block getInsts] {
+    if {[string match u_sample_slice.* [$inst getName]]} {
+        $group addInst $inst
+    }
+}
+set dbu [$block getDbUnitsPerMicron]
+puts [format "place: %d slice flops fenced in %.3f to %.3f um by %.3f to %.3f um" \
+          [llength [$group getInsts]] [expr {double($strip_west) / $dbu}] [expr {double($strip_east) / $dbu}] \
+          [expr {double($strip_low) / $dbu}] [expr {double($strip_high) / $dbu}]]
+if {[llength [$group getInsts]] == 0} {
+    error "place: no slice flops to fence"
+}
+
+#------------------------------------------------------------------------------
 # Global placement
 #------------------------------------------------------------------------------
 # scan_en gets its own tree once the chains are stitched

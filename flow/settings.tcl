@@ -90,6 +90,8 @@ set signal_layers      M2-M7
 set clock_layers       M4-M7
 set place_density      0.62
 set place_seed         1
+# Fence of the sample slice's flops along the notch edge, width in um
+set slice_strip_width  6.0
 set scan_chain_count   16
 set scan_flop_map      {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_leaf_fanout   24
