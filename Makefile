@@ -174,6 +174,7 @@ ABSTRACT_RUN  = $(PNR) $(PNR_ARGS) scripts/abstract_facts.tcl
 TOP_TRIAL     = TECH_LEF=$(OVERLAP_LEF) WRAPPER=$(VIEW_TOP) $(PNR) $(PNR_ARGS) scripts/top_trial.tcl
 
 check-views: $(BUILD)/final.odb $(VIEW_FILES)
+	@$(MAKE) --no-print-directory check-input-cones
 	@rm -rf $(VIEW_CHECK) && mkdir -p $(VIEW_CHECK)/fault
 	@sed -e 's/^#\(LAYER OVERLAP\)$$/\1/' -e 's/^#\(  TYPE OVERLAP ;\)$$/\1/' -e 's/^#\(END OVERLAP\)$$/\1/' \
 	    $(KIT_TECH_LEF) > $(OVERLAP_LEF)
@@ -252,6 +253,28 @@ check-views: $(BUILD)/final.odb $(VIEW_FILES)
 	    --resets shift_ss $(VIEW_CHECK)/flat_shift_ss.txt.resets --resets shift_ff $(VIEW_CHECK)/flat_shift_ff.txt.resets \
 	    --exceptions func $(VIEW_CHECK)/flat_ss.txt.exceptions \
 	    --exceptions shift $(VIEW_CHECK)/flat_shift_ss.txt.exceptions || status=1; \
+	exit $$status
+
+# The timing models leave out arcs from one output pin to another, so no cell
+# with such an arc may sit between an input and its first registers. The
+# check runs on the hand-off netlist, then on a copy with a full adder
+# planted after s_axis_tdata[32], which it must fail on.
+.PHONY: check-input-cones
+CONE_CHECK   := build/check_input_cones
+CONE_NETLIST ?= $(VIEWS)/$(DESIGN).v
+CONE_RUN      = SDC=$(FUNC_SDC) $(PNR) $(PNR_ARGS) scripts/check_input_cones.tcl
+
+check-input-cones: $(CONE_NETLIST)
+	@rm -rf $(CONE_CHECK) && mkdir -p $(CONE_CHECK)
+	@status=0; \
+	NETLIST=$(CONE_NETLIST) OUT=$(CONE_CHECK)/cones.txt $(CONE_RUN) > $(CONE_CHECK)/cones.log 2>&1 || status=1; \
+	grep -q '^check_input_cones: \(PASS\|FAIL\)' $(CONE_CHECK)/cones.log || { tail -5 $(CONE_CHECK)/cones.log; exit 1; }; \
+	grep -e '->' -e '^check_input_cones:' $(CONE_CHECK)/cones.txt; \
+	python3 tests/faults/cone_adder.py $(CONE_NETLIST) $(CONE_CHECK)/fault.v || exit 1; \
+	! NETLIST=$(CONE_CHECK)/fault.v OUT=$(CONE_CHECK)/fault.txt $(CONE_RUN) > $(CONE_CHECK)/fault.log 2>&1 || exit 1; \
+	grep 's_axis_tdata\[32\] .* cone_fault_adder (FAx1_ASAP7_75t_R CON->SN)' $(CONE_CHECK)/fault.txt || exit 1; \
+	grep '^check_input_cones: FAIL .*s_axis_tdata\[32\]' $(CONE_CHECK)/fault.txt || exit 1; \
+	echo "check-input-cones: the check failed on its planted fault"; \
 	exit $$status
 
 # A probe, not a check: each input's slack in the model writer's own session,
