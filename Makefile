@@ -126,8 +126,6 @@ $(VIEWS)/views.md5: $(BUILD)/final.odb $(BUILD)/final.gds flow/views.tcl flow/ab
 
 # The timing models come from an SDC without driving cells, which would be
 # counted into every arc, and each corner is written in a session of its own.
-# The abstract's merged obstructions are kept in the build folder, where the
-# top routing trial of check-views takes them as its bad input.
 $(VIEW_FILES) &: $(VIEWS)/views.md5
 	@mkdir -p $(VIEWS)
 	cp $(BUILD)/final.gds $(VIEWS)/$(DESIGN).gds
@@ -136,7 +134,6 @@ $(VIEW_FILES) &: $(VIEWS)/views.md5
 	grep -v set_driving_cell $(FUNC_SDC) > $(VIEWS)/$(DESIGN)_model.sdc
 	grep -v set_driving_cell $(SHIFT_SDC) > $(VIEWS)/$(DESIGN)_model_shift.sdc
 	VIEWS=$(VIEWS) $(PNR) $(PNR_ARGS) flow/views.tcl > $(BUILD)/12_views.log 2>&1 || { tail -25 $(BUILD)/12_views.log; exit 1; }
-	cp $(VIEWS)/$(DESIGN).lef $(BUILD)/12_views_merged.lef
 	python3 flow/abstract_pins.py --abstract $(VIEWS)/$(DESIGN).lef --exact $(VIEWS)/$(DESIGN)_exact.lef > $(BUILD)/12_views_pins.log \
 	    || { cat $(BUILD)/12_views_pins.log; exit 1; }
 	rm $(VIEWS)/$(DESIGN)_exact.lef
@@ -162,7 +159,7 @@ views: $(VIEW_FILES)
 # abstract, which the GDS labels then miss too, an arc dropped from a copy of
 # the SS model, and the bound of rst_n dropped from a copy of the SDC. A trial
 # top level routes a wire to every pin of the abstract, and once to those of
-# the abstract with merged obstructions alone, which it must fail on.
+# a copy with obstructions over a sample pin, which it must fail on.
 VIEW_CHECK   := build/check_views
 KIT_TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 OVERLAP_LEF  := $(VIEW_CHECK)/tech_overlap.lef
@@ -229,7 +226,8 @@ check-views: $(BUILD)/final.odb $(VIEW_FILES)
 	    --exceptions func $(VIEW_CHECK)/flat_ss.txt.exceptions > $(VIEW_CHECK)/fault/check_reset_timing.log 2>&1
 	@grep -o 'ss rst_n reaches [^ ]* [^ ]* without a max-delay exception with -ignore_clock_latency' \
 	    $(VIEW_CHECK)/fault/check_reset_timing.log
-	@LEF=$(BUILD)/12_views_merged.lef OUT=$(VIEW_CHECK)/fault/top_trial.txt $(TOP_TRIAL) > $(VIEW_CHECK)/fault/top_trial.log 2>&1 \
+	@python3 tests/faults/abstract_pin_covered.py $(VIEWS)/$(DESIGN).lef $(VIEW_CHECK)/fault/covered.lef
+	@LEF=$(VIEW_CHECK)/fault/covered.lef OUT=$(VIEW_CHECK)/fault/top_trial.txt $(TOP_TRIAL) > $(VIEW_CHECK)/fault/top_trial.log 2>&1 \
 	    || { tail -5 $(VIEW_CHECK)/fault/top_trial.log; exit 1; }
 	@grep '^top_trial: FAIL' $(VIEW_CHECK)/fault/top_trial.txt
 	@echo "check-views: the abstract, GDS, port timing, reset and top routing checks failed on their planted faults"
