@@ -293,6 +293,50 @@ probe-model-arcs: $(BUILD)/final.odb $(VIEW_FILES)
 	done
 
 #------------------------------------------------------------------------------
+# Block timing flat in the trial top level
+#------------------------------------------------------------------------------
+# A measurement, kept out of CI: the block alone and flat under the routed
+# trial top, with the top's extracted wires and the block's SDC at the top's
+# ports, for hold at FF in both modes and setup at SS. It reads the build's
+# files as they are and builds none of them. A run stops on a file it cannot
+# read or on nets left without parasitics, and the last run shows this on a
+# top SPEF with every second net dropped.
+.PHONY: flat-top-timing
+FLAT_TOP   := build/flat_top
+FLAT_PARTS := ff_func ff_shift ss_func
+FLAT_RUN    = NETLIST=$(BUILD)/final.v SPEF=$(BUILD)/final.spef $(PNR) $(PNR_ARGS) scripts/flat_top_timing.tcl
+FLAT_WIRES  = WRAPPER=$(FLAT_TOP)/$(DESIGN)_top.v TOP_SPEF=$(FLAT_TOP)/top.spef
+
+flat-top-timing:
+	@for file in $(BUILD)/final.v $(BUILD)/final.spef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).lef; do \
+	  test -r $$file || { echo "flat-top-timing: no file $$file"; exit 1; }; \
+	done
+	@rm -rf $(FLAT_TOP) && mkdir -p $(FLAT_TOP)/fault
+	@sed -e 's/^#\(LAYER OVERLAP\)$$/\1/' -e 's/^#\(  TYPE OVERLAP ;\)$$/\1/' -e 's/^#\(END OVERLAP\)$$/\1/' \
+	    $(KIT_TECH_LEF) > $(FLAT_TOP)/tech_overlap.lef
+	@python3 scripts/view_ports.py $(VIEWS)/$(DESIGN).v --wrapper $(FLAT_TOP)/$(DESIGN)_top.v
+	@TOP_WIRES=$(FLAT_TOP)/top LEF=$(VIEWS)/$(DESIGN).lef TECH_LEF=$(FLAT_TOP)/tech_overlap.lef WRAPPER=$(FLAT_TOP)/$(DESIGN)_top.v \
+	    OUT=$(FLAT_TOP)/top_trial.txt $(PNR) $(PNR_ARGS) scripts/top_trial.tcl > $(FLAT_TOP)/top_trial.log 2>&1 \
+	    || { tail -5 $(FLAT_TOP)/top_trial.log; exit 1; }
+	@grep '^top_trial: PASS' $(FLAT_TOP)/top_trial.txt
+	@for part in $(FLAT_PARTS); do \
+	  corner=$${part%_*}; sdc=$$(test $${part#*_} = func && echo $(FUNC_SDC) || echo $(SHIFT_SDC)); \
+	  CORNER=$$corner SDC=$$sdc OUT=$(FLAT_TOP)/alone_$$part.txt $(FLAT_RUN) > $(FLAT_TOP)/alone_$$part.log 2>&1 \
+	    || { tail -5 $(FLAT_TOP)/alone_$$part.log; exit 1; }; \
+	  CORNER=$$corner SDC=$$sdc ALONE=$(FLAT_TOP)/alone_$$part.txt OUT=$(FLAT_TOP)/flat_$$part.txt $(FLAT_WIRES) $(FLAT_RUN) \
+	    > $(FLAT_TOP)/flat_$$part.log 2>&1 || { tail -5 $(FLAT_TOP)/flat_$$part.log; exit 1; }; \
+	  for side in alone flat; do \
+	    tail -1 $(FLAT_TOP)/$${side}_$$part.txt | grep -q '^flat_top_timing: DONE' || { echo "flat-top-timing: $${side}_$$part has no closing line"; exit 1; }; \
+	  done; \
+	  cat $(FLAT_TOP)/flat_$$part.txt; echo; \
+	done
+	@awk '/^\*D_NET/ { count++; skip = count % 2 == 0 } !skip; /^\*END/ { skip = 0 }' $(FLAT_TOP)/top.spef > $(FLAT_TOP)/fault/top.spef
+	@! CORNER=ff SDC=$(FUNC_SDC) OUT=$(FLAT_TOP)/fault/flat_ff_func.txt WRAPPER=$(FLAT_TOP)/$(DESIGN)_top.v \
+	    TOP_SPEF=$(FLAT_TOP)/fault/top.spef $(FLAT_RUN) > $(FLAT_TOP)/fault/flat_ff_func.log 2>&1
+	@grep '^flat_top_timing: FAIL .*, 121 of 242 top nets in the top SPEF' $(FLAT_TOP)/fault/flat_ff_func.log
+	@echo "flat-top-timing: the run stopped on a top SPEF with every second net dropped"
+
+#------------------------------------------------------------------------------
 # Equivalence of a layout netlist against the RTL
 #------------------------------------------------------------------------------
 equiv: $(BUILD)/$(EQUIV_STAGE).odb

@@ -129,3 +129,17 @@ set channel [open $out w]
 puts $channel "top_trial: $verdict $wired of $signal signal nets wired to the block's pins,\
     $joined of $straps supply straps joined, $violations router violations, $faults wiring faults"
 close $channel
+
+#------------------------------------------------------------------------------
+# Top wires for flat timing
+#------------------------------------------------------------------------------
+# TOP_WIRES, where set, is the stem of the routed top's DEF, database and
+# SPEF. Extraction drops the router's patches, so the layout is written first,
+# and the layer resistances are set as in the block's own extraction.
+if {[info exists ::env(TOP_WIRES)]} {
+    write_def $::env(TOP_WIRES).def
+    write_db $::env(TOP_WIRES).odb
+    source $platform_dir/setRC.tcl
+    extract_parasitics -ext_model_file $rcx_rules
+    write_spef $::env(TOP_WIRES).spef
+}
