@@ -12,12 +12,14 @@ Nemours-BC design review
 The plan was read against the requirements by readers who had no part in
 it, with only the requirements and the plan in hand. Each fault below was
 shown with a concrete failing case. Rows R1 to R13 come from the first
-reading, rows S1 to S4 from a second one. The fix of each row is in the
+reading, rows S1 to S4 from a second one, and rows T1 to T4 from a third,
+of the register slice at the sample pins. The fix of each row is in the
 specification, and the last column names the test or run that covers it.
-Every row's test or run passed on commit d7a4b17: the bench runs, assertions
-and sign-off checks in the whole sign-off run record-2, the project checks
-that ``make signoff`` runs after it, and ``make check-model`` and
-``signoff --early`` in CI. No row is open.
+Rows R1 to S4 passed their tests and runs on commit d7a4b17: the bench
+runs, assertions and sign-off checks in the whole sign-off run record-2, the
+project checks that ``make signoff`` runs after it, and ``make check-model``
+and ``signoff --early`` in CI. Rows T1 to T4 passed theirs in the whole run
+of the register slice (``runs/runs.rst``). No row is open.
 
 2. Findings
 ===========
@@ -174,3 +176,39 @@ the testbench page (Nemours-BC testbench).
        marker is accepted, and the marker ends every unfinished chunk whose
        header was accepted before it.
      - bench ``test=core_reset``
+   * - T1
+     - The interface let a sample beat carry TUSER bit 16. A core reset
+       drops the header and first sample beat of the queued chunk from the
+       slice, and after the marker the source's next beat, a sample beat
+       with bit 16 set, is taken as a header: a chunk that was never sent
+       comes out with a real read tag.
+     - medium
+     - TUSER bit 16 must be 0 on every beat but a header. It is still
+       ignored on sample beats inside a chunk that the front end has taken.
+     - bench ``test=core_reset`` and ``test=slice`` (pulses with beats held
+       in the slice, no sample beat with bit 16 set)
+   * - T2
+     - The slice was said to take two more beats when the front end stops,
+       but while the front end takes one beat in four cycles the slice
+       already holds one, so only one more is accepted.
+     - low
+     - The slice fills to two beats. TREADY follows the number of beats
+       held, which the bench models in every cycle.
+     - bench slice model, every run
+   * - T3
+     - The slice was said to take every input straight into a register,
+       while TVALID drove the load enable of all 82 spare bits through a
+       buffer tree.
+     - low
+     - The spare register loads whenever the main one is held and the spare
+       one is empty, without TVALID, which now drives only the valid flags
+       and TREADY. The text says that every input passes only the load
+       selects.
+     - ``make check-input-cones`` (in ``make check-views``)
+   * - T4
+     - The earlier bench on the new RTL fails every run on its rule that
+       TREADY is low while a header is expected and ENABLE is 0, and drops
+       the queued chunk at the in-flight core reset pulses.
+     - medium
+     - The bench models the slice and lands with it.
+     - every bench run in the sign-off command
