@@ -123,6 +123,30 @@ every port but the resets                              both    shift  4.5 ns    
 
 The reset bounds are maximum delays without clock latency (section 7).
 
+Every sample input (``s_axis_tdata``, ``s_axis_tuser``, ``s_axis_tlast``,
+``s_axis_tvalid``) ends at a flop of the register slice, which stands in a
+strip of rows along the notch edge beside the pins, and ``s_axis_tready``
+comes from a flop there. ``make check-input-cones`` shows that no input of
+the block passes a cell with an output-to-output arc on its way to its first
+registers. The slice's constraints at the pins, as the timing models give
+them relative to the edge at the ``clk`` pin for the smallest slews, are
+listed in the following table. The budgets above count from the mean clock
+arrival at the registers (section 3), which lies later than the pin by the
+latency, so a top balanced to that arrival meets them with the margins of
+the sign-off run.
+
+======  ==========================  ==========================  ============================
+Corner  Setup at the 83 inputs, ps  Hold at the 83 inputs, ps   ``s_axis_tready`` from clk
+======  ==========================  ==========================  ============================
+SS      -75.5 to -12.9              175.7 to 216.4              491.5 ps
+FF      -88.5 to -59.7              144.8 to 163.4              285.1 ps
+======  ==========================  ==========================  ============================
+
+A beat accepted at the port reaches the front end one cycle later than
+without the slice, and the slice holds up to two accepted beats while the
+front end takes none (the interface specification, section 2.3). A top that
+counts beats in flight must count those two.
+
 5. Power and IR drop
 ====================
 
@@ -232,46 +256,40 @@ M8 and M9 straps every 30 um, which pdngen joins to the block's M7 straps.
 Every signal net is routed on M2 to M7 with the kit's technology LEF. The
 trial passes with all 242 nets wired to the block's pins, each of the 59
 supply straps of the block joined by a via, no violation in the router's
-check of the whole top and no wiring fault. It is also run on the abstract
-with merged obstructions alone, on which it must fail. On commit 80acd92's
-layout, that abstract left one spacing violation on M4 at
-``s_axis_tdata[48]``, and the abstract with the pin windows passed.
+check of the whole top and no wiring fault. It is also run on a copy of the
+abstract whose first sample pin is covered by obstructions on M3 to M5, on
+which it must fail. On release 1.0's layout the abstract with merged
+obstructions alone left one spacing violation on M4 at
+``s_axis_tdata[48]``, which the pin windows removed.
 
-In record-2 the check failed on five sample inputs, ``s_axis_tdata[32]`` to
-``[36]``, whose setup slack at SS reads 5.4 to 6.4 ps larger from the SS
-model than from the routed block (2.2 ps for ``[33]`` at FF). The other 226
-ports agree within 1.5 ps. The ``shift`` models, added later, give the same
-figures on the same layout, with ``scan_en`` listed apart (section 7). The fault lies in the model writer, which leaves
-out the full adder's output-to-output arc (``FAx1``, CON to SN). Each of the
-five paths runs through that arc. ``make probe-model-arcs`` times every input
-in the writer's own session with those arcs timed and disabled, and writes a
-model with them disabled. Disabling them gains the five inputs 6.3 to 7.4 ps
-of setup slack at SS, yet their written setup arcs stay the same, as do
-those of ``[33]``, ``[35]`` and ``[36]`` at FF.
+``make flat-top-timing`` times the block's netlist and SPEF flat inside the
+routed trial top, with the top's wires extracted, against the block alone.
+At FF, hold inside the block moved by less than 0.01 ps in every class, and
+the ports gained up to 18.6 ps from the trial's wires. The trial top has no
+clock tree, flops or logic of its own, so this says nothing of a real top's
+clock paths.
 
-A top that times the block with its models, in either mode, must take the
-following margin off the setup slack of these inputs. The figures are the differences that
-the check found in record-2, rounded up.
-
-=====================  ============  ============
-Input                  Margin at SS  Margin at FF
-=====================  ============  ============
-``s_axis_tdata[32]``   6.0 ps        0 ps
-``s_axis_tdata[33]``   6.5 ps        2.2 ps
-``s_axis_tdata[34]``   5.4 ps        0 ps
-``s_axis_tdata[35]``   6.4 ps        0.6 ps
-``s_axis_tdata[36]``   6.1 ps        0.7 ps
-=====================  ============  ============
-
-The block's own setup slack on these inputs is 68 to 78 ps at SS, so the
-margin is covered. No other cell of the design has an output-to-output arc.
+Every port agrees within 2 ps in both modes at SS and FF in the whole run
+record-4: 231 ports are compared in each mode and corner, the worst by
+1.32 ps (``scan_in[14]``, hold at FF), and the two resets and, in ``shift``,
+``scan_en`` are listed apart (section 7). Release 1.1 failed this check on
+``s_axis_tdata[32]`` to ``[36]``, whose paths ran through the header
+arithmetic of the front end and a full adder's output-to-output arc, which
+the model writer leaves out (``make probe-model-arcs`` shows the writer's
+omission). The sample stream now ends at the register slice at the pins, and
+``make check-input-cones``, which runs first in ``make check-views``, lists
+every input's cells up to its first registers and fails on any cell with an
+arc from one output to another. On release 1.1's netlist it fails on ten
+inputs (``s_axis_tdata[32]`` to ``[40]`` and ``m_axis_tready``, whose FIFO
+count had the same kind of adder), and on this release it passes on all 157
+inputs. No margin on any port is needed at the top.
 
 The SRAM macros have a typical view only, derated by 10% at SS and FF. Every
 figure that rests on them is an estimate: paths through the macros in the
 timing models, the macros' power and the IR drop.
 
 The following were not checked: flat timing of the block inside a real chip
-top level, antenna ratios of top nets that end on the block's pins (the
+top level with its own clock tree, antenna ratios of top nets that end on the block's pins (the
 abstract carries no antenna values), current density, the drop in the top's
 own grid, and the block's GDS against a chip-level DRC deck with the readout
 controller in the notch.

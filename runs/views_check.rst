@@ -259,9 +259,49 @@ violation). The abstract and GDS checks passed, and the port timing gave the
 figures of sections 4 and 7 in both modes. ``make probe-model-arcs`` on its
 views gave the lines of section 5.
 
-9. Open
-=======
+9. Release 1.2: registered sample stream
+========================================
 
-The five sample inputs above, in both modes. The trial's top places its pins
-for least wire length and has no logic of its own, and its grid's drop is
-not analysed.
+The cause of section 5 lay as much in the design as in the model writer: the
+header count's multiply-by-five adder and its range compare sat between the
+sample pins and the first register. Release 1.2 puts a register slice of two
+beats at the pins, so every sample input ends at a flop through its load
+select, and ``s_axis_tready`` comes from a flop. The new check ``make
+check-input-cones`` lists each input's cells up to its first registers and
+fails on any cell with an arc from one output pin to another. On release
+1.1's hand-off netlist (release-3) it failed on ten inputs, five more than
+the port timing had shown, because their adders lie off the worst path::
+
+    check_input_cones: FAIL 10 of 157 ports: m_axis_tready s_axis_tdata[32]
+        s_axis_tdata[33] ... s_axis_tdata[40]
+    s_axis_tdata[32]   92   27  _48265_ (FAx1_ASAP7_75t_SL CON->SN); _48267_ ...
+    m_axis_tready      77   42  _74171_ (FAx1_ASAP7_75t_L CON->SN); ...
+
+``m_axis_tready`` entered the output FIFO's count (``count + push - pop``).
+Synthesis turned a multiplexer form of the same count back into an adder
+with the pop in its carry, so the decoder now takes a pop off the count one
+cycle later, and TREADY only enables registers. On the layout of record-4
+the check passes on all 157 inputs and fails on its planted fault (a full
+adder after ``s_axis_tdata[32]``), and the port timing agrees within 1.32 ps
+everywhere::
+
+    check_input_cones: PASS 157 ports
+    check_port_timing: ss setup: 231 ports compared without CRPR, worst
+        -1.11 ps at apb_pready, 0 over 2 ps
+    check_port_timing: ff hold: 231 ports compared without CRPR, worst
+        +1.32 ps at scan_in[14], 0 over 2 ps
+    check_port_timing: PASS, every port within 2 ps without CRPR, 2 reset
+        ports and 1 ports on exception paths listed apart
+
+The same figures hold in ``shift`` mode. On the new layout the abstract with
+merged obstructions alone routed clean in the trial top (242 of 242 nets, 0
+violations), so it no longer served as the trial's planted fault. A copy of
+the abstract with ``s_axis_tdata[0]`` covered on M3 to M5 takes its place,
+and the trial fails on it with one router violation.
+
+10. Open
+========
+
+The trial's top places its pins for least wire length and has no logic of
+its own, and its grid's drop is not analysed. The model writer still leaves
+out output-to-output arcs, which no input cone of the block now holds.
