@@ -382,6 +382,27 @@ foreach path [lrange $paths 0 9] {
 }
 
 #------------------------------------------------------------------------------
+# Five worst hold endpoints of the port class
+#------------------------------------------------------------------------------
+# The sample stream's inputs end at the register slice, the APB inputs at
+# the register file, so the port class is listed apart with its endpoints.
+set port_paths {}
+foreach path $paths {
+    if {[path_class $path] eq "port"} {
+        lappend port_paths $path
+        if {[llength $port_paths] == 5} break
+    }
+}
+if {[llength $port_paths] < 5} {
+    fail "hold $mode: [llength $port_paths] port endpoints found, not five"
+}
+emit "Hold at $corner_name, $mode mode, five worst port endpoints (slack in ps)"
+emit [format "  %8s  %-22s %s" slack class "startpoint -> endpoint"]
+foreach path $port_paths {
+    emit [path_line $path]
+}
+
+#------------------------------------------------------------------------------
 # Worst hold slack by class
 #------------------------------------------------------------------------------
 # Each endpoint counts once, in the class of its worst path
