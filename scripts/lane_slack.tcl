@@ -64,7 +64,13 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
         continue
     }
     set slack [get_property $path slack]
-    set start [get_full_name [get_property [get_property $path startpoint] instance]]
+    # A path from a port has no instance at its start: name the port
+    set start_pin [get_property $path startpoint]
+    if {[get_property $start_pin is_port]} {
+        set start [get_full_name $start_pin]
+    } else {
+        set start [get_full_name [get_property $start_pin instance]]
+    }
     set end   [get_full_name [get_property [get_property $path endpoint] instance]]
     puts [format "lane %2d %8d %10.1f  %s -> %s" $lane [llength $cells] $slack $start $end]
     if {[llength $cells] != $acc_width} {
