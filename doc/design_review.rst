@@ -18,8 +18,9 @@ specification, and the last column names the test or run that covers it.
 Rows R1 to S4 passed their tests and runs on commit d7a4b17: the bench
 runs, assertions and sign-off checks in the whole sign-off run record-2, the
 project checks that ``make signoff`` runs after it, and ``make check-model``
-and ``signoff --early`` in CI. Rows T1 to T4 passed theirs in the whole run
-of the register slice (``runs/runs.rst``). No row is open.
+and ``signoff --early`` in CI. Rows T1 to T4 passed theirs on commit
+ae7b65d: the bench runs and sign-off checks of the whole run record-4, and
+``make check-views`` after it. No row is open.
 
 2. Findings
 ===========

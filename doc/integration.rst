@@ -85,15 +85,17 @@ clock.
 =====  ======  ================  =========  ==========================
 Clock  Corner  Mean latency, ps  Skew, ps   SRAM clock pins, mean, ps
 =====  ======  ================  =========  ==========================
-clk    SS      336.1             20.9       266.3
-clk    FF      209.1             20.9       167.6
-pclk   SS      175.2             26.6       \-
-pclk   FF      111.3             11.7       \-
+clk    SS      347.9             25.3       281.2
+clk    FF      217.3             22.6       177.5
+pclk   SS      167.0             23.8       \-
+pclk   FF      104.3             10.4       \-
 =====  ======  ================  =========  ==========================
 
-The figures come from ``make check-clocks`` in the whole run record-2
-(commit d7a4b17). The SRAM clock pins are driven 50 ps or more ahead of the registers, which
-covers the hold time of their inputs. Both resets are active low and may be
+The figures come from ``make check-clocks`` in the whole run record-4
+(commit ae7b65d). The SRAM clock pins are driven ahead of the registers, by
+67 ps on average at SS and 40 ps at FF, which covers the hold time of their
+inputs. The register slice's 167 flops at the sample pins are clocked at
+344.7 ps at SS and 217.3 ps at FF, within 2.3 ps of each other. Both resets are active low and may be
 asserted at any time. Each is synchronized inside the block, and the
 interface specification (section 5) gives what a reset of one domain does.
 
@@ -158,7 +160,8 @@ VSS crossing every 30 um in both directions, so the chip must give at least
 that. The chip's own grid drop adds to the block's and must be budgeted at
 the top level. Each 256x256 macro is taken at 4 mW and the 64x256 at 1.5 mW.
 
-The static drop in record-2 was 0.81% on VDD and 0.85% on VSS, with feed
+The static drop in record-4 (commit ae7b65d) was 1.27% on VDD, worst at a
+clock branch buffer at (121.1, 103.4) um, and 0.63% on VSS, with feed
 points every 30 um. Power on the workload run (two 24-timestep chunks with
 the weights preloaded, 599 us) at each corner is given in the following
 table. TT is the sign-off command's own figure; SS and FF come from the same
@@ -167,9 +170,9 @@ check run at those corners (``make power-corners``) on the same layout.
 ======  =========  ================  ============  ==========  ==============
 Corner  Total, mW  SRAM macros, mW   Leakage, mW   Clock, mW   Source
 ======  =========  ================  ============  ==========  ==============
-TT      52.9       39.0              1.4           5.2         record-2
-SS      50.8       39.0              2.1           4.2         ``power_ss``
-FF      56.9       39.0              1.4           6.9         ``power_ff``
+TT      53.8       39.0              1.4           5.9         record-4
+SS      51.3       39.0              1.8           4.7         ``power_ss``
+FF      58.2       39.0              1.3           7.8         ``power_ff``
 ======  =========  ================  ============  ==========  ==============
 
 The SRAM figure is the same at every corner, because the macros have one
@@ -220,14 +223,15 @@ The resets ``rst_n`` and ``presetn`` are bounded to one ``clk`` period
 arc of a timing model can carry. Their slack under the top is therefore not
 compared with the block's. The top must bound each reset wire up to the block
 pin, and leave for the block the delay from the pin to its synchronizer that
-is given in the following table. The delays were taken on the routed block of
-record-2 with the budget's driving cell, whose own delay is left out.
+is given in the following table. The delays are those that ``make
+check-views`` gave on the routed block of record-4 (commit ae7b65d), with the
+budget's driving cell at the pin and its own delay left out.
 
 =========  ==============================================  ========  ========
 Pin        Synchronizer flops                              SS, ps    FF, ps
 =========  ==============================================  ========  ========
-rst_n      ``u_core_reset.u_stage0`` and ``u_stage1``      80.0      41.0
-presetn    ``u_apb_reset.u_stage0`` and ``u_stage1``       40.2      20.1
+rst_n      ``u_core_reset.u_stage0`` and ``u_stage1``      34.2      17.9
+presetn    ``u_apb_reset.u_stage0`` and ``u_stage1``       36.1      17.9
 =========  ==============================================  ========  ========
 
 ``make check-views`` fails on any input that reaches an asynchronous register

@@ -25,6 +25,7 @@ record-1        99631cf  whole sign-off       +41.0     0      +14.3    0       
 record-2        d7a4b17  whole sign-off       +66.2     0      +11.1    0         0          8,065
 release-2       80acd92  whole sign-off       +66.2     0      +11.1    0         0          8,065
 release-3       1f52378  whole sign-off       +66.2     0      +11.1    0         0          8,065
+record-4        ae7b65d  whole sign-off       +43.2     0      +17.3    0         0          8,193
 ==============  =======  ===================  ========  =====  =======  ========  =========  ==========
 
 place-1 ran on the RTL before commit fcb561d; its WNS comes from the flow's
@@ -43,6 +44,11 @@ views, their check and the bench: SIGNOFF PASS with 29 checks passed on the
 same final DEF, bench runs of 32 s, and the project checks passed but for the
 port timing of ``check-views`` on the same five sample inputs, now in both
 modes.
+record-4 is ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of
+release 1.2's netlist, with the register slice at the sample pins and every
+stage from synthesis redone: SIGNOFF PASS with 28 checks passed, and every
+project check passed, ``check-views`` on all 231 ports in both modes among
+them.
 
 2. Records
 ==========
@@ -56,9 +62,11 @@ The runs that changed the plan or the flow have a record of their own:
 - ``views_check.rst``: the hand-off views at a one-instance top, the clock
   arrival that the port budgets count from, the comparison without CRPR, the
   resets listed apart, the model writer's missing arcs, the trial top level
-  with the abstract's pin windows, and the ``shift`` models.
-- ``closure.rst``: the changes from release-1 to the signed-off layout, and
-  the excerpts of record-2 (worst paths, hold margin by class, cells added
-  after synthesis).
+  with the abstract's pin windows, the ``shift`` models, and the register
+  slice of release 1.2 with the input cone check.
+- ``closure.rst``: the changes from release-1 to the signed-off layout, the
+  excerpts of record-2 and of record-4 (worst paths, hold margin by class,
+  cells added after synthesis, the change from release 1.1), and what the
+  hold margins rest on.
 - ``lane_slack.rst``: each lane's accumulate-loop slack at SS and FF in
-  record-2.
+  record-4.
