@@ -26,6 +26,7 @@ record-2        d7a4b17  whole sign-off       +66.2     0      +11.1    0       
 release-2       80acd92  whole sign-off       +66.2     0      +11.1    0         0          8,065
 release-3       1f52378  whole sign-off       +66.2     0      +11.1    0         0          8,065
 record-4        ae7b65d  whole sign-off       +43.2     0      +17.3    0         0          8,193
+release-4       a0d24cd  whole sign-off       +43.2     0      +17.3    0         0          8,193
 ==============  =======  ===================  ========  =====  =======  ========  =========  ==========
 
 place-1 ran on the RTL before commit fcb561d; its WNS comes from the flow's
@@ -49,6 +50,10 @@ release 1.2's netlist, with the register slice at the sample pins and every
 stage from synthesis redone: SIGNOFF PASS with 28 checks passed, and every
 project check passed, ``check-views`` on all 231 ports in both modes among
 them.
+release-4 is ``make signoff SIGNOFF_ARGS=--release`` on a clean checkout of
+release 1.2 (commit a0d24cd, 65 minutes): SIGNOFF PASS with 29 checks
+passed, ``record`` among them, on a final DEF identical to record-4's, and
+every project check passed, ``check-views`` included.
 
 2. Records
 ==========
