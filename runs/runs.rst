@@ -54,6 +54,11 @@ release-4 is ``make signoff SIGNOFF_ARGS=--release`` on a clean checkout of
 release 1.2 (commit a0d24cd, 65 minutes): SIGNOFF PASS with 29 checks
 passed, ``record`` among them, on a final DEF identical to record-4's, and
 every project check passed, ``check-views`` included.
+Release 1.1 was rebuilt from a clean checkout of its commit (1f52378) after
+release-4: ``make final`` reached the final DEF in 3.6 minutes, and the
+sign-off command run with ``--only slack,electrical`` on it passed both, with
+setup +66.2 ps at SS and hold +11.1 ps at FF as in release-3. No whole run
+was made on it.
 
 2. Records
 ==========
