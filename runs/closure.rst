@@ -196,9 +196,16 @@ paths at SS in each mode were::
 The worst setup path is now the front end's scaling multiply, from one
 ``scale`` register into the low product, and no port is among the worst:
 the port class has 114.2 ps at SS (``make flat-top-timing``, block alone). The command reads 43.2 ps, 10 ps
-more than the flow's extraction. Why the multiply lost margin against
-release 1.1 (where it was not among the five worst, above 73 ps) was not
-analysed; every stage was placed and routed anew.
+more than the flow's extraction. A report of this path on release-4's
+layout at SS (the flow's extraction) shows that its cells lie within 10 um
+of each other, so wires add little: the 767 ps from the flop's output to
+the D pin are partial-product logic, seven full adders in series (each an
+LVT cell) and a carry chain of AO21 cells, and the
+launching flop's clock arrives 373.8 ps after the edge against 354.5 ps at
+the capturing flop with the reconvergence credit, 19 ps against the path.
+Why this path lost margin against release 1.1, where it was not among the
+five worst (above 73 ps), was not found: that layout's path was not
+reported, and every stage was placed and routed anew.
 
 The ten worst hold endpoints at FF, the same in both modes, were all scan
 shift paths::
