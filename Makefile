@@ -385,16 +385,19 @@ check-clocks: $(BUILD)/final.odb
 	DB=$(BUILD)/final.odb SPEF=$(BUILD)/final.spef CORNER=fast $(PNR) $(PNR_ARGS) scripts/clock_report.tcl | grep -v '^read\|^\[\|^wrote\|^generated-by'
 
 # Each corner in a run of its own; the last run shows that the check fails
-# on a bar above every lane's slack
-LANE_RUN = DB=$(BUILD)/final.odb SPEF=$(BUILD)/final.spef $(PNR) $(PNR_ARGS) scripts/lane_slack.tcl
+# on a bar above every lane's loop slack. LANE_LOGS takes the logs elsewhere,
+# so that a read-only build folder can be checked.
+LANE_LOGS ?= $(BUILD)
+LANE_RUN   = DB=$(BUILD)/final.odb SPEF=$(BUILD)/final.spef $(PNR) $(PNR_ARGS) scripts/lane_slack.tcl
 
 check-lanes: $(BUILD)/final.odb
-	@CORNER=slow $(LANE_RUN) > $(BUILD)/lane_slack_slow.log 2>&1 || { grep '^lane' $(BUILD)/lane_slack_slow.log; exit 1; }
-	@grep '^lane' $(BUILD)/lane_slack_slow.log
-	@CORNER=fast $(LANE_RUN) > $(BUILD)/lane_slack_fast.log 2>&1 || { grep '^lane' $(BUILD)/lane_slack_fast.log; exit 1; }
-	@grep '^lane' $(BUILD)/lane_slack_fast.log
-	@! CORNER=slow LANE_SLACK_LEAST=400 $(LANE_RUN) > $(BUILD)/lane_slack_fault.log 2>&1
-	@grep '^lane_slack' $(BUILD)/lane_slack_fault.log
+	@mkdir -p $(LANE_LOGS)
+	@CORNER=slow $(LANE_RUN) > $(LANE_LOGS)/lane_slack_slow.log 2>&1 || { grep '^lane\|^Error' $(LANE_LOGS)/lane_slack_slow.log; exit 1; }
+	@grep '^lane' $(LANE_LOGS)/lane_slack_slow.log
+	@CORNER=fast $(LANE_RUN) > $(LANE_LOGS)/lane_slack_fast.log 2>&1 || { grep '^lane\|^Error' $(LANE_LOGS)/lane_slack_fast.log; exit 1; }
+	@grep '^lane' $(LANE_LOGS)/lane_slack_fast.log
+	@! CORNER=slow LANE_SLACK_LEAST=400 $(LANE_RUN) > $(LANE_LOGS)/lane_slack_fault.log 2>&1
+	@grep '^lane_slack: FAIL' $(LANE_LOGS)/lane_slack_fault.log
 	@echo "check-lanes: the check failed on a bar of 400 ps"
 
 # Timing excerpts of the run record, each mode and corner in a session of its
@@ -425,8 +428,8 @@ path-report: $(BUILD)/final.odb
 
 # Table of the run record, from the logs of the last check-lanes
 LANE_TABLE_TITLE ?= the layout of commit $(shell git rev-parse --short HEAD)
-runs/lane_slack_table.rst: $(BUILD)/lane_slack_slow.log $(BUILD)/lane_slack_fast.log scripts/lane_table.py
-	python3 scripts/lane_table.py $(BUILD)/lane_slack_slow.log $(BUILD)/lane_slack_fast.log \
+runs/lane_slack_table.rst: $(LANE_LOGS)/lane_slack_slow.log $(LANE_LOGS)/lane_slack_fast.log scripts/lane_table.py
+	python3 scripts/lane_table.py $(LANE_LOGS)/lane_slack_slow.log $(LANE_LOGS)/lane_slack_fast.log \
 	    "$(LANE_TABLE_TITLE)" > $@.new && mv $@.new $@
 
 lane-table: runs/lane_slack_table.rst
