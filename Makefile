@@ -16,7 +16,7 @@ CHECK_STAGE ?= 7_dplace
 
 export RESULT_DIR := $(BUILD)
 
-.PHONY: all synth floorplan pdn scan_swap gplace stitch place cts route eco final views check-views probe-model-arcs equiv check-floorplan check-scripts check-gplace check-lanes check-clocks path-report lane-table power-sources image clean-flow FORCE
+.PHONY: all synth floorplan pdn scan_swap gplace stitch place cts route eco final views check-views probe-model-arcs equiv check-floorplan check-scripts check-gplace check-lanes check-clocks path-report lane-table scan-hops power-sources image clean-flow FORCE
 
 all: place
 
@@ -577,6 +577,70 @@ scan-sim: $(BUILD)/final.odb
 	@! $(SCAN_RUN) $(SCAN_DIR)/netlist_cut.v > $(SCAN_DIR)/run_cut.log 2>&1
 	@grep "SCAN FAIL" $(SCAN_DIR)/run_cut.log
 	@echo "scan-sim: passed, and failed on the planted fault"
+
+#------------------------------------------------------------------------------
+# Slack change by stage
+#------------------------------------------------------------------------------
+# Every endpoint's slack at each repair stage against the final layout, and
+# the final layout against the sign-off's own timing. Each stage gets the
+# parasitics that its repair saw, one corner per session as the sign-off
+# times, and both corners in one session as the flow does. The rows depend
+# on the script alone, so that a read-only build folder can be measured.
+STAGE_SLACK   ?= build/stage_slack
+STAGE_SIGNOFF ?= $(dir $(BUILD))signoff/$(DESIGN)
+STAGE_SETTINGS ?= $(SETTINGS)
+STAGE_ROWS    := $(foreach stage,cts groute route final,$(foreach check,func_slow func_fast shift_fast,\
+                   $(foreach session,one both,$(STAGE_SLACK)/rows/$(stage)_$(check)_$(session).tsv)))
+
+define stage_rows
+$(STAGE_SLACK)/rows/$(1)_%.tsv: scripts/stage_slack.tcl
+	@mkdir -p $$(@D)
+	@set -- $$(subst _, ,$$*); \
+	DB=$(BUILD)/$(2) PARASITICS=$(3) MODE=$$$$1 CORNER=$$$$2 SESSION_CORNERS=$$$$3 OUT=$$@.new \
+	  $(PNR) $(PNR_ARGS) scripts/stage_slack.tcl > $$(@:.tsv=.log) 2>&1 \
+	  || { grep '^stage_slack\|^Error' $$(@:.tsv=.log); exit 1; }
+	@grep '^stage_slack: .* endpoints' $$(@:.tsv=.log)
+	@mv $$@.new $$@
+endef
+$(eval $(call stage_rows,cts,8_cts.odb,placement))
+$(eval $(call stage_rows,groute,9_groute.odb,global_route))
+$(eval $(call stage_rows,route,9_route.odb,$(BUILD)/10_eco_before.spef))
+$(eval $(call stage_rows,final,final.odb,$(BUILD)/final.spef))
+
+# The last run shows that the comparison stops on a stage that lacks a row
+stage-slack: $(STAGE_ROWS) scripts/stage_correlation.py
+	python3 scripts/stage_correlation.py --rows $(STAGE_SLACK)/rows --signoff $(STAGE_SIGNOFF) --settings $(STAGE_SETTINGS) \
+	    > $(STAGE_SLACK)/stage_correlation.txt
+	@cat $(STAGE_SLACK)/stage_correlation.txt
+	@rm -rf $(STAGE_SLACK)/fault && cp -r $(STAGE_SLACK)/rows $(STAGE_SLACK)/fault
+	@sed -i '2d' $(STAGE_SLACK)/fault/cts_func_fast_one.tsv
+	@! python3 scripts/stage_correlation.py --rows $(STAGE_SLACK)/fault --signoff $(STAGE_SIGNOFF) --settings $(STAGE_SETTINGS) \
+	    > /dev/null 2> $(STAGE_SLACK)/fault.log
+	@cat $(STAGE_SLACK)/fault.log
+	@echo "stage-slack: the comparison failed on a stage with one row dropped"
+
+.PHONY: stage-slack
+
+#------------------------------------------------------------------------------
+# Scan hops by clock leaf
+#------------------------------------------------------------------------------
+# Each corner in a session of its own; the last run shows that the report
+# fails on a chain cut open at one SI
+SCAN_HOPS    ?= $(BUILD)/scan_hops
+SCAN_HOP_RUN  = SPEF=$(BUILD)/final.spef $(PNR) $(PNR_ARGS) scripts/scan_hops.tcl
+
+scan-hops: $(BUILD)/final.odb
+	@mkdir -p $(SCAN_HOPS)/fault
+	@for corner in fast slow; do \
+	  DB=$(BUILD)/final.odb CORNER=$$corner OUT=$(SCAN_HOPS)/$$corner.txt $(SCAN_HOP_RUN) > $(SCAN_HOPS)/$$corner.log 2>&1 \
+	    || { grep '^scan_hops' $(SCAN_HOPS)/$$corner.log; exit 1; }; \
+	  tail -1 $(SCAN_HOPS)/$$corner.txt | grep -q '^scan_hops: DONE' || { echo "scan-hops: $$corner has no closing line" >&2; exit 1; }; \
+	  cat $(SCAN_HOPS)/$$corner.txt; echo; \
+	done
+	@SOURCE_DB=$(BUILD)/final.odb FAULT_DB=$(SCAN_HOPS)/fault/final.odb $(PNR) $(PNR_ARGS) tests/faults/scan_hop_open.tcl > $(SCAN_HOPS)/fault/cut.log 2>&1
+	@! DB=$(SCAN_HOPS)/fault/final.odb CORNER=fast OUT=$(SCAN_HOPS)/fault/fast.txt $(SCAN_HOP_RUN) > $(SCAN_HOPS)/fault/fast.log 2>&1
+	@grep '^scan_hops: FAIL' $(SCAN_HOPS)/fault/fast.txt
+	@echo "scan-hops: the report failed on a chain cut open at one SI"
 
 #------------------------------------------------------------------------------
 # Pipeline depth from weight address to accumulator

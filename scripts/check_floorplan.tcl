@@ -126,11 +126,16 @@ foreach net [$block getNets] {
         }
     }
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
-            if {[overlap [rect $shape] $notch]} {
-                lappend problems "wire of [$net getName]"
-            }
+    if {$wire eq "NULL"} continue
+    set bounds [$wire getBBox]
+    if {$bounds eq "NULL" || ![overlap [rect $bounds] $notch]} continue
+    set shapes [odb::dbWireShapeItr]
+    set shape  [odb::dbShape]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+        if {[overlap [rect $shape] $notch]} {
+            lappend problems "wire of [$net getName] on [shape_layer $shape]"
+            break
         }
     }
 }
