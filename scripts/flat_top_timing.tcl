@@ -2,7 +2,8 @@
 # flat_top_timing.tcl: block timing alone or flat in the trial top
 #==============================================================================
 # CORNER ff times hold and ss setup. With WRAPPER and TOP_SPEF the block is
-# timed under the one-instance top, against the block-alone report in ALONE.
+# timed under the one-instance top, first with the top's nets cut to no wire
+# and then with its wires, beside the block-alone report in ALONE.
 source flow/settings.tcl
 
 set corner $::env(CORNER)
@@ -57,12 +58,179 @@ if {$flat} {
     set instance [get_full_name $instances]
     set prefix   $instance/
     read_spef -path $instance $::env(SPEF)
-    read_spef $::env(TOP_SPEF)
+
+    # Top nets as bare joins: one 1 mohm resistor from the port to each pin
+    set channel [open $::env(TOP_SPEF)]
+    set lines [split [read $channel] \n]
+    close $channel
+    set joins $out.no_wires.spef
+    set channel [open $joins w]
+    set inside 0
+    foreach line $lines {
+        if {[regexp {^\*D_NET (\S+) } $line -> net]} {
+            set inside 1
+            set section conn
+            set ports {}
+            set pins {}
+            puts $channel "*D_NET $net 0"
+        } elseif {!$inside} {
+            puts $channel $line
+        } elseif {$line in {*CAP *RES}} {
+            set section skip
+        } elseif {$line eq "*END"} {
+            if {[llength $ports] != 1 || ![llength $pins]} {
+                fail "top net $net with [llength $ports] ports and [llength $pins] pins"
+            }
+            puts $channel *RES
+            set index 0
+            foreach pin $pins {
+                puts $channel "[incr index] [lindex $ports 0] $pin 0.001"
+            }
+            puts $channel *END
+            set inside 0
+        } elseif {$section eq "conn"} {
+            puts $channel $line
+            if {[regexp {^\*P (\S+) } $line -> name]} {
+                lappend ports $name
+            } elseif {[regexp {^\*I (\S+) } $line -> name]} {
+                lappend pins $name
+            }
+        }
+    }
+    close $channel
+    read_spef $joins
 } else {
     read_verilog $::env(NETLIST)
     link_design $design_name
     set prefix ""
     read_spef $::env(SPEF)
+}
+
+#------------------------------------------------------------------------------
+# Constraints
+#------------------------------------------------------------------------------
+# The block's SDC reads the same at the top, whose ports carry the block's
+# names, and its budgets count from a register inside the block.
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+
+#------------------------------------------------------------------------------
+# Path classes
+#------------------------------------------------------------------------------
+# The classes of the run record, with the block's own names inside the top
+proc local_name {name} {
+    global prefix
+    if {$prefix ne "" && [string first $prefix $name] == 0} {
+        return [string range $name [string length $prefix] end]
+    }
+    return $name
+}
+
+proc clock_name {clock} {
+    if {$clock eq "" || $clock eq "NULL"} {
+        return ""
+    }
+    return [get_name $clock]
+}
+
+proc owner {pin} {
+    if {[get_property $pin is_port]} {
+        return ""
+    }
+    return [local_name [get_full_name [get_property $pin instance]]]
+}
+
+proc is_macro_pin {pin} {
+    if {[get_property $pin is_port]} {
+        return 0
+    }
+    return [string match fakeram7_* [get_property [get_property $pin instance] ref_name]]
+}
+
+proc is_scan_port {pin} {
+    return [expr {[get_property $pin is_port] && [regexp {^scan_(in|out|en|mode)} [get_full_name $pin]]}]
+}
+
+proc is_synchronizer {name} {
+    return [regexp {(^|\.)u_\w+_sync\.|^u_(core|apb)_reset\.} $name]
+}
+
+proc path_class {path} {
+    global acc_pattern
+    set start [get_property $path startpoint]
+    set end   [get_property $path endpoint]
+    set start_owner [owner $start]
+    set end_owner   [owner $end]
+    set start_clock [clock_name [get_property $path startpoint_clock]]
+    set end_clock   [clock_name [get_property $path endpoint_clock]]
+
+    if {[is_scan_port $start] || [is_scan_port $end] || [get_property $end name] in {SI SE}} {
+        return scan
+    }
+    if {($start_clock ne "" && $end_clock ne "" && $start_clock ne $end_clock) || [is_synchronizer $end_owner]} {
+        return crossing
+    }
+    if {[get_property $start is_port] || [get_property $end is_port]} {
+        return port
+    }
+    if {[is_macro_pin $end]} {
+        return "SRAM input"
+    }
+    if {[is_macro_pin $start]} {
+        return "SRAM output"
+    }
+    if {[string match $acc_pattern $end_owner]} {
+        return "accumulate loop"
+    }
+    if {[string match u_requant.* $start_owner] || [string match u_requant.* $end_owner]} {
+        return requantizer
+    }
+    return "other units"
+}
+
+#------------------------------------------------------------------------------
+# Worst path of every endpoint
+#------------------------------------------------------------------------------
+proc worst_paths {} {
+    global check check_name
+    set paths [find_timing_paths -path_delay $check -group_path_count 1000000 -endpoint_path_count 1 -sort_by_slack]
+    if {![llength $paths]} {
+        fail "no $check_name path"
+    }
+    set endpoints [dict create]
+    foreach path $paths {
+        set end [local_name [get_full_name [get_property $path endpoint]]]
+        set slack [get_property $path slack]
+        if {[dict exists $endpoints $end] && [lindex [dict get $endpoints $end] 0] <= $slack} continue
+        set start [get_property $path startpoint]
+        set scope [expr {[get_property $start is_port] || [get_property [get_property $path endpoint] is_port] ? "port" : "register"}]
+        dict set endpoints $end [list $slack [path_class $path] $scope [local_name [get_full_name $start]]]
+    }
+    return $endpoints
+}
+
+proc write_endpoints {file endpoints} {
+    set channel [open $file w]
+    dict for {end row} $endpoints {
+        lassign $row slack class scope start
+        puts $channel [join [list $end [format %.3f $slack] $class $scope $start] \t]
+    }
+    close $channel
+}
+
+#------------------------------------------------------------------------------
+# Top without its wires
+#------------------------------------------------------------------------------
+# The timer charges reconvergent inputs that switch together on another set
+# of gates in the block's own netlist than under the one-instance top, which
+# moved requantizer adders by -61 to +29 ps at SS. The top's wires are
+# therefore judged against the same top with its nets as bare joins, where
+# every port times as in the block alone.
+if {$flat} {
+    set unwired [worst_paths]
+    write_endpoints $out.no_wires.endpoints $unwired
+    read_spef $::env(TOP_SPEF)
 }
 
 #------------------------------------------------------------------------------
@@ -165,15 +333,7 @@ if {[llength $loaded] > $annotation_bound || $found(partial) > $annotation_bound
     fail "$annotation, more than $annotation_bound drivers or any top net left out"
 }
 
-#------------------------------------------------------------------------------
-# Constraints
-#------------------------------------------------------------------------------
-# The block's SDC reads the same at the top, whose ports carry the block's
-# names, and its budgets count from a register inside the block.
-set ::clock_tree_built 1
-read_sdc $sdc
-set_propagated_clock [all_clocks]
-
+# Top wire loads
 set wires ""
 if {$flat && [llength $caps]} {
     set wires [format "Top wires of %.1f to %.1f fF" [tcl::mathfunc::min {*}$caps] [tcl::mathfunc::max {*}$caps]]
@@ -188,103 +348,9 @@ if {$flat && [llength $caps]} {
     puts "flat_top_timing: $wires"
 }
 
-#------------------------------------------------------------------------------
-# Path classes
-#------------------------------------------------------------------------------
-# The classes of the run record, with the block's own names inside the top
-proc local_name {name} {
-    global prefix
-    if {$prefix ne "" && [string first $prefix $name] == 0} {
-        return [string range $name [string length $prefix] end]
-    }
-    return $name
-}
-
-proc clock_name {clock} {
-    if {$clock eq "" || $clock eq "NULL"} {
-        return ""
-    }
-    return [get_name $clock]
-}
-
-proc owner {pin} {
-    if {[get_property $pin is_port]} {
-        return ""
-    }
-    return [local_name [get_full_name [get_property $pin instance]]]
-}
-
-proc is_macro_pin {pin} {
-    if {[get_property $pin is_port]} {
-        return 0
-    }
-    return [string match fakeram7_* [get_property [get_property $pin instance] ref_name]]
-}
-
-proc is_scan_port {pin} {
-    return [expr {[get_property $pin is_port] && [regexp {^scan_(in|out|en|mode)} [get_full_name $pin]]}]
-}
-
-proc is_synchronizer {name} {
-    return [regexp {(^|\.)u_\w+_sync\.|^u_(core|apb)_reset\.} $name]
-}
-
-proc path_class {path} {
-    global acc_pattern
-    set start [get_property $path startpoint]
-    set end   [get_property $path endpoint]
-    set start_owner [owner $start]
-    set end_owner   [owner $end]
-    set start_clock [clock_name [get_property $path startpoint_clock]]
-    set end_clock   [clock_name [get_property $path endpoint_clock]]
-
-    if {[is_scan_port $start] || [is_scan_port $end] || [get_property $end name] in {SI SE}} {
-        return scan
-    }
-    if {($start_clock ne "" && $end_clock ne "" && $start_clock ne $end_clock) || [is_synchronizer $end_owner]} {
-        return crossing
-    }
-    if {[get_property $start is_port] || [get_property $end is_port]} {
-        return port
-    }
-    if {[is_macro_pin $end]} {
-        return "SRAM input"
-    }
-    if {[is_macro_pin $start]} {
-        return "SRAM output"
-    }
-    if {[string match $acc_pattern $end_owner]} {
-        return "accumulate loop"
-    }
-    if {[string match u_requant.* $start_owner] || [string match u_requant.* $end_owner]} {
-        return requantizer
-    }
-    return "other units"
-}
-
-#------------------------------------------------------------------------------
-# Worst path of every endpoint
-#------------------------------------------------------------------------------
-set paths [find_timing_paths -path_delay $check -group_path_count 1000000 -endpoint_path_count 1 -sort_by_slack]
-if {![llength $paths]} {
-    fail "no $check_name path"
-}
-set endpoints [dict create]
-foreach path $paths {
-    set end [local_name [get_full_name [get_property $path endpoint]]]
-    set slack [get_property $path slack]
-    if {[dict exists $endpoints $end] && [lindex [dict get $endpoints $end] 0] <= $slack} continue
-    set start [get_property $path startpoint]
-    set scope [expr {[get_property $start is_port] || [get_property [get_property $path endpoint] is_port] ? "port" : "register"}]
-    dict set endpoints $end [list $slack [path_class $path] $scope [local_name [get_full_name $start]]]
-}
-
-set channel [open $out.endpoints w]
-dict for {end row} $endpoints {
-    lassign $row slack class scope start
-    puts $channel [join [list $end [format %.3f $slack] $class $scope $start] \t]
-}
-close $channel
+# Endpoints of this session
+set endpoints [worst_paths]
+write_endpoints $out.endpoints $endpoints
 
 #------------------------------------------------------------------------------
 # Worst slack by class
@@ -348,13 +414,13 @@ close $channel
 
 set missing {}
 dict for {end row} $alone {
-    if {![dict exists $endpoints $end]} {
+    if {![dict exists $endpoints $end] || ![dict exists $unwired $end]} {
         lappend missing "$end (top)"
     }
 }
 dict for {end row} $endpoints {
-    if {![dict exists $alone $end]} {
-        lappend missing "$end (block alone)"
+    if {![dict exists $alone $end] || ![dict exists $unwired $end]} {
+        lappend missing "$end (block alone or top without wires)"
     }
 }
 if {[llength $missing]} {
@@ -362,76 +428,91 @@ if {[llength $missing]} {
 }
 
 # Each endpoint stays in the class of its worst path in the block alone, so
-# that both columns cover the same endpoints
-set kept [dict create]
-dict for {end row} $endpoints {
-    dict set kept $end [list [lindex $row 0] {*}[lrange [dict get $alone $end] 1 2]]
+# that every column covers the same endpoints
+proc kept_classes {table} {
+    global alone
+    set kept [dict create]
+    dict for {end row} $table {
+        dict set kept $end [list [lindex $row 0] {*}[lrange [dict get $alone $end] 1 2]]
+    }
+    return $kept
 }
-set alone_worst [class_worst $alone]
-set kept_worst  [class_worst $kept]
-puts $report "Flat in the trial top against the block alone, worst $title"
-puts $report [format "  %-22s %12s %12s %11s %10s" class "block alone" "flat in top" difference endpoints]
+
+set alone_worst   [class_worst $alone]
+set unwired_worst [class_worst [kept_classes $unwired]]
+set flat_worst    [class_worst [kept_classes $endpoints]]
+puts $report "Flat in the trial top against the same top without its wires, worst $title"
+puts $report [format "  %-22s %12s %12s %12s %11s %10s" class "block alone" "no wires" "flat in top" difference endpoints]
 foreach class $class_order {
     if {![dict exists $alone_worst $class]} continue
-    lassign [dict get $alone_worst $class] before count
-    set after [lindex [dict get $kept_worst $class] 0]
-    puts $report [format "  %-22s %12.2f %12.2f %+11.2f %10s" $class $before $after [expr {$after - $before}] [thousands $count]]
+    lassign [dict get $alone_worst $class] own count
+    set before [lindex [dict get $unwired_worst $class] 0]
+    set after  [lindex [dict get $flat_worst $class] 0]
+    puts $report [format "  %-22s %12.2f %12.2f %12.2f %+11.2f %10s" $class $own $before $after \
+                      [expr {$after - $before}] [thousands $count]]
 }
 if {$wires ne ""} {
     puts $report $wires
 }
 
-# Change of every endpoint, and of the worst ones of the block alone
-set changes {}
-set reclassed 0
-dict for {end row} $endpoints {
-    set before [dict get $alone $end]
-    lappend changes [list [expr {[lindex $row 0] - [lindex $before 0]}] $end]
-    if {[lindex $row 1] ne [lindex $before 1]} {
-        incr reclassed
+# Change of every endpoint between two readings
+proc report_changes {report title from to} {
+    global alone
+    set changes {}
+    set reclassed 0
+    dict for {end row} $to {
+        set before [dict get $from $end]
+        lappend changes [list [expr {[lindex $row 0] - [lindex $before 0]}] $end]
+        if {[lindex $row 1] ne [lindex $before 1]} {
+            incr reclassed
+        }
+    }
+    set changes [lsort -real -index 0 $changes]
+    set near_bound 30.0
+    set near {}
+    set worse 0
+    set better 0
+    set total 0.0
+    foreach change $changes {
+        lassign $change value end
+        set total [expr {$total + $value}]
+        if {$value < -1.0} {
+            incr worse
+        } elseif {$value > 1.0} {
+            incr better
+        }
+        if {[lindex [dict get $alone $end] 0] < $near_bound} {
+            lappend near $change
+        }
+    }
+    lassign [lindex $changes 0] least least_end
+    lassign [lindex $changes end] most most_end
+    puts $report "Change of each endpoint's slack, $title, in ps"
+    puts $report [format "  least %+.2f at %s" $least $least_end]
+    puts $report [format "  most  %+.2f at %s" $most $most_end]
+    puts $report [format "  mean  %+.3f, %s endpoints worse by more than 1 ps, %s better by more than 1 ps, %s in another class" \
+                      [expr {$total / [llength $changes]}] [thousands $worse] [thousands $better] [thousands $reclassed]]
+    if {[llength $near]} {
+        lassign [lindex $near 0] value end
+        puts $report [format "  least %+.2f at %s, of the %s endpoints below %.0f ps in the block alone" \
+                          $value $end [thousands [llength $near]] $near_bound]
     }
 }
-set changes [lsort -real -index 0 $changes]
-set near_bound 30.0
-set near {}
-set worse 0
-set better 0
-set total 0.0
-foreach change $changes {
-    lassign $change value end
-    set total [expr {$total + $value}]
-    if {$value < -1.0} {
-        incr worse
-    } elseif {$value > 1.0} {
-        incr better
-    }
-    if {[lindex [dict get $alone $end] 0] < $near_bound} {
-        lappend near $change
-    }
-}
-lassign [lindex $changes 0] least least_end
-lassign [lindex $changes end] most most_end
-puts $report "Change of each endpoint's slack, flat in top less block alone, in ps"
-puts $report [format "  least %+.2f at %s" $least $least_end]
-puts $report [format "  most  %+.2f at %s" $most $most_end]
-puts $report [format "  mean  %+.3f, %s endpoints worse by more than 1 ps, %s better by more than 1 ps, %s in another class" \
-                  [expr {$total / [llength $changes]}] [thousands $worse] [thousands $better] [thousands $reclassed]]
-if {[llength $near]} {
-    lassign [lindex $near 0] value end
-    puts $report [format "  least %+.2f at %s, of the %s endpoints below %.0f ps in the block alone" \
-                      $value $end [thousands [llength $near]] $near_bound]
-}
+
+report_changes $report "flat in top less no wires" $unwired $endpoints
+report_changes $report "no wires less block alone" $alone $unwired
 
 set ranked {}
 dict for {end row} $alone {
     lappend ranked [list [lindex $row 0] $end]
 }
 puts $report "Twenty worst endpoints of the block alone, in ps"
-puts $report [format "  %11s %11s %10s  %-16s %s" "block alone" "flat in top" difference class endpoint]
+puts $report [format "  %11s %11s %11s %10s  %-16s %s" "block alone" "no wires" "flat in top" difference class endpoint]
 foreach item [lrange [lsort -real -index 0 $ranked] 0 19] {
-    lassign $item before end
-    set after [lindex [dict get $endpoints $end] 0]
-    puts $report [format "  %11.2f %11.2f %+10.2f  %-16s %s" $before $after [expr {$after - $before}] \
+    lassign $item own end
+    set before [lindex [dict get $unwired $end] 0]
+    set after  [lindex [dict get $endpoints $end] 0]
+    puts $report [format "  %11.2f %11.2f %11.2f %+10.2f  %-16s %s" $own $before $after [expr {$after - $before}] \
                       [lindex [dict get $alone $end] 1] $end]
 }
 puts $report "flat_top_timing: DONE flat in top, $annotation, [thousands [dict size $endpoints]] endpoints"
