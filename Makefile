@@ -78,7 +78,7 @@ $(BUILD)/7_dplace.md5: $(BUILD)/6_stitch.odb flow/detail_place.tcl $(SETTINGS) $
 $(BUILD)/7_dplace.odb: $(BUILD)/7_dplace.md5
 	$(call run,$(PNR) $(PNR_ARGS) flow/detail_place.tcl,7_dplace)
 
-$(BUILD)/8_cts.md5: $(BUILD)/7_dplace.odb flow/cts.tcl $(PNR_CTS_OPTIONS) $(SETTINGS) $(FUNC_SDC) FORCE
+$(BUILD)/8_cts.md5: $(BUILD)/7_dplace.odb flow/cts.tcl flow/scan_restitch.tcl $(PNR_CTS_OPTIONS) $(SETTINGS) $(FUNC_SDC) FORCE
 	$(call stamp,$(PNR) $(PNR_ARGS))
 $(BUILD)/8_cts.odb: $(BUILD)/8_cts.md5
 	$(call run,$(PNR) $(PNR_ARGS) flow/cts.tcl,8_cts)
@@ -356,9 +356,10 @@ check-scripts: check-floorplan
 	@mkdir -p $(BUILD)/faults
 	DEF=$(BUILD)/2_floorplan.def FAULT_DEF=$(BUILD)/faults/outline.def $(PNR) $(PNR_ARGS) tests/faults/outline_not_recomputed.tcl
 	! DEF=$(BUILD)/faults/outline.def UTIL_TOLERANCE=1.0 $(PNR) $(PNR_ARGS) scripts/utilization.tcl
-	DEF=$(BUILD)/7_dplace.def FAULT_DEF=$(BUILD)/faults/floorplan.def $(PNR) $(PNR_ARGS) tests/faults/floorplan_broken.tcl
-	! DEF=$(BUILD)/faults/floorplan.def $(PNR) $(PNR_ARGS) scripts/check_floorplan.tcl
-	python3 tests/faults/slvt_everywhere.py $(BUILD)/7_dplace.def $(BUILD)/faults/slvt.def
+	DEF=$(BUILD)/$(CHECK_STAGE).def FAULT_DEF=$(BUILD)/faults/floorplan.def $(PNR) $(PNR_ARGS) tests/faults/floorplan_broken.tcl
+	! DEF=$(BUILD)/faults/floorplan.def $(PNR) $(PNR_ARGS) scripts/check_floorplan.tcl > $(BUILD)/faults/floorplan.log 2>&1
+	grep 'check_floorplan: FAIL .*scan chains: .* ends at ' $(BUILD)/faults/floorplan.log
+	python3 tests/faults/slvt_everywhere.py $(BUILD)/$(CHECK_STAGE).def $(BUILD)/faults/slvt.def
 	! python3 scripts/vt_share.py $(BUILD)/faults/slvt.def
 	@echo "check-scripts: each check failed on its planted fault"
 
@@ -570,10 +571,10 @@ SCAN_DIR = build/scan
 SCAN_RUN = $(SIM) $(SIM_ARGS) $(SIM_NETLIST) $(SCAN_DIR)/cells.v $(SCAN_DIR)/macros.v tb/nbc_scan_tb.sv $(SIM_TOP) nbc_scan_tb
 
 scan-sim: $(BUILD)/final.odb
-	@python3 scripts/scan_prep.py --chains $(BUILD)/6_stitch_chains.txt --netlist $(BUILD)/final.v --cells $(KIT_CELLS) --out $(SCAN_DIR)
+	@python3 scripts/scan_prep.py --chains $(BUILD)/8_cts_chains.txt --netlist $(BUILD)/final.v --cells $(KIT_CELLS) --out $(SCAN_DIR)
 	@$(SCAN_RUN) $(SCAN_DIR)/netlist.v > $(SCAN_DIR)/run.log 2>&1 || { tail -20 $(SCAN_DIR)/run.log; exit 1; }
 	@grep "^SCAN" $(SCAN_DIR)/run.log
-	@python3 tests/faults/scan_chain_cut.py $(BUILD)/6_stitch_chains.txt $(SCAN_DIR)/netlist.v $(SCAN_DIR)/netlist_cut.v
+	@python3 tests/faults/scan_chain_cut.py $(BUILD)/8_cts_chains.txt $(SCAN_DIR)/netlist.v $(SCAN_DIR)/netlist_cut.v
 	@! $(SCAN_RUN) $(SCAN_DIR)/netlist_cut.v > $(SCAN_DIR)/run_cut.log 2>&1
 	@grep "SCAN FAIL" $(SCAN_DIR)/run_cut.log
 	@echo "scan-sim: passed, and failed on the planted fault"
@@ -678,7 +679,9 @@ SIGNOFF_ARGS ?=
 signoff: final views
 	@status=0; \
 	$(SIGNOFF) run signoff/nemours_bc.toml -j $(SIGNOFF_J) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory check-lanes check-clocks path-report scan-sim xcheck check-floorplan || status=1; \
+	$(MAKE) --no-print-directory check-lanes check-clocks path-report scan-sim scan-hops xcheck || status=1; \
+	$(MAKE) --no-print-directory check-scripts CHECK_STAGE=final || status=1; \
 	$(MAKE) --no-print-directory check-depth DEPTH_NETLIST=$(BUILD)/final.v || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
+	$(MAKE) --no-print-directory -j 3 stage-slack || status=1; \
 	exit $$status

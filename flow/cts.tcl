@@ -142,7 +142,7 @@ set tree_options {}
 if {[info exists ::env(PNR_CTS_OPTIONS)]} {
     source $::env(PNR_CTS_OPTIONS)
 }
-clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_root_buffer {*}$tree_options
+clock_tree_synthesis -buf_list $clock_tree_buffers -root_buf $clock_root_buffer {*}$tree_options
 
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
@@ -262,6 +262,12 @@ foreach pin $ram_pins {
 }
 
 detailed_placement
+estimate_parasitics -placement
+
+#------------------------------------------------------------------------------
+# Scan chains by leaf
+#------------------------------------------------------------------------------
+source flow/scan_restitch.tcl
 estimate_parasitics -placement
 
 #------------------------------------------------------------------------------

@@ -103,19 +103,27 @@ set acc_pattern        *.u_lane.acc*
 # Clock tree
 #------------------------------------------------------------------------------
 # LVT buffers on M5 wires give the least insertion delay, and so the least
-# skew once the delays are derated
+# skew once the delays are derated. The tree sizes its cells by load from
+# three sizes; BUFx12f alone drove every leaf and cost 0.9 mW of clock power.
 set clock_wire_layer   M5
 set clock_buffer       BUFx12f_ASAP7_75t_L
+set clock_tree_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer  BUFx16f_ASAP7_75t_L
 set clock_trunk_step   60.0
 set clock_max_skew     20.0
 set ram_clock_buffer   BUFx6f_ASAP7_75t_L
 set ram_clock_lead     50.0
 set gate_clock_buffer  BUFx4f_ASAP7_75t_L
-set cts_setup_margin   30.0
-# Hold is repaired to 10 ps above the block's bar, because flat timing at a
-# top level reads hold inside a block some ps worse than the block alone
-set cts_hold_margin    20.0
+
+# Repair margins come from make stage-slack on record-4: the loss from what
+# a repair saw (both corners in one session) to what judges it next, on
+# endpoints within 30 ps of the margin. A tree or route margin is the ECO's
+# margin plus the 99.9th percentile loss to the routed layout (hold 9.8 ps
+# here, setup 4.2). Setup stays at 12 ps here because at 5 ps global
+# routing came out at 7 ps, inside the 1% of the period that its repair
+# aims beyond the margin, and that repair swapped 5,558 cells' thresholds.
+set cts_setup_margin   12.0
+set cts_hold_margin    15.0
 
 # Sinks of clk by branch, first match wins
 set clock_branches {
@@ -130,8 +138,10 @@ set clock_branches {
 # Routing
 #------------------------------------------------------------------------------
 set route_layer_adjustments {M2 0.50 M3 0.35 M4-M7 0.15}
-set route_setup_margin  20.0
-set route_hold_margin   15.0
+# Hold: the ECO's 5 ps and 7.2 ps of loss to the routed layout. Setup: none,
+# since the near paths gained 1.8 ps or more on the way.
+set route_setup_margin  0.0
+set route_hold_margin   12.0
 set route_least_setup   -10.0
 set route_least_hold    -5.0
 set route_iterations    64
@@ -141,9 +151,12 @@ set fill_cells          {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_7
 #------------------------------------------------------------------------------
 # ECO
 #------------------------------------------------------------------------------
-set eco_setup_margin    5.0
-set eco_hold_margin     12.0
-set eco_lane_margin     30.0
+# Each is the worst loss from the ECO's result to the sign-off: hold 4.4 ps,
+# setup none (the sign-off read the near paths 10 ps better). The lanes keep
+# the 25 ps that the specification asks, and lost nothing on the way.
+set eco_setup_margin    0.0
+set eco_hold_margin     5.0
+set eco_lane_margin     25.0
 
 #------------------------------------------------------------------------------
 # Helpers shared by the stages
