@@ -82,6 +82,7 @@ $(BUILD)/8_cts.md5: $(BUILD)/7_dplace.odb flow/cts.tcl flow/scan_restitch.tcl $(
 	$(call stamp,$(PNR) $(PNR_ARGS))
 $(BUILD)/8_cts.odb: $(BUILD)/8_cts.md5
 	$(call run,$(PNR) $(PNR_ARGS) flow/cts.tcl,8_cts)
+$(BUILD)/8_cts_chains.txt: $(BUILD)/8_cts.odb ;
 
 $(BUILD)/9_route.md5: $(BUILD)/8_cts.odb flow/route.tcl $(SETTINGS) $(FUNC_SDC) FORCE
 	$(call stamp,$(PNR) $(PNR_ARGS))
@@ -119,9 +120,10 @@ VIEW_FILES := $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v
               $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ff.lib \
               $(VIEWS)/$(DESIGN)_ss_arrival.tcl $(VIEWS)/$(DESIGN)_ff_arrival.tcl \
               $(VIEWS)/$(DESIGN)_shift_ss.lib $(VIEWS)/$(DESIGN)_shift_ff.lib \
-              $(VIEWS)/$(DESIGN)_shift_ss_arrival.tcl $(VIEWS)/$(DESIGN)_shift_ff_arrival.tcl
+              $(VIEWS)/$(DESIGN)_shift_ss_arrival.tcl $(VIEWS)/$(DESIGN)_shift_ff_arrival.tcl \
+              $(VIEWS)/$(DESIGN)_chains.txt
 
-$(VIEWS)/views.md5: $(BUILD)/final.odb $(BUILD)/final.gds flow/views.tcl flow/abstract_pins.py $(SETTINGS) $(FUNC_SDC) $(SHIFT_SDC) FORCE
+$(VIEWS)/views.md5: $(BUILD)/final.odb $(BUILD)/final.gds $(BUILD)/8_cts_chains.txt flow/views.tcl flow/abstract_pins.py $(SETTINGS) $(FUNC_SDC) $(SHIFT_SDC) FORCE
 	$(call stamp,$(PNR) $(PNR_ARGS))
 
 # The timing models come from an SDC without driving cells, which would be
@@ -129,6 +131,7 @@ $(VIEWS)/views.md5: $(BUILD)/final.odb $(BUILD)/final.gds flow/views.tcl flow/ab
 $(VIEW_FILES) &: $(VIEWS)/views.md5
 	@mkdir -p $(VIEWS)
 	cp $(BUILD)/final.gds $(VIEWS)/$(DESIGN).gds
+	cp $(BUILD)/8_cts_chains.txt $(VIEWS)/$(DESIGN)_chains.txt
 	cp $(FUNC_SDC) $(VIEWS)/$(DESIGN)_func.sdc
 	cp $(SHIFT_SDC) $(VIEWS)/$(DESIGN)_shift.sdc
 	grep -v set_driving_cell $(FUNC_SDC) > $(VIEWS)/$(DESIGN)_model.sdc

@@ -25,6 +25,7 @@ constraints            ``nemours_bc_func.sdc``, ``_shift.sdc``       the block's
 timing models          ``nemours_bc_ss.lib``, ``nemours_bc_ff.lib``  ``func`` mode, one corner in each session
 shift timing models    ``nemours_bc_shift_ss.lib``, ``_shift_ff``    ``shift`` mode, one corner in each session
 budget references      ``nemours_bc_*_arrival.tcl``                  clock arrival that the budgets count from, by model
+scan chains            ``nemours_bc_chains.txt``                     flip-flops of each chain in shift order
 =====================  ============================================  ==================================================
 
 Each timing model is written in a session that has loaded its own corner's
@@ -85,17 +86,17 @@ clock.
 =====  ======  ================  =========  ==========================
 Clock  Corner  Mean latency, ps  Skew, ps   SRAM clock pins, mean, ps
 =====  ======  ================  =========  ==========================
-clk    SS      347.9             25.3       281.2
-clk    FF      217.3             22.6       177.5
-pclk   SS      167.0             23.8       \-
-pclk   FF      104.3             10.4       \-
+clk    SS      345.6             14.7       280.6
+clk    FF      212.4             16.0       175.9
+pclk   SS      159.8             22.1       \-
+pclk   FF      97.5              12.8       \-
 =====  ======  ================  =========  ==========================
 
-The figures come from ``make check-clocks`` in the whole run record-4
-(commit ae7b65d). The SRAM clock pins are driven ahead of the registers, by
-67 ps on average at SS and 40 ps at FF, which covers the hold time of their
+The figures come from ``make check-clocks`` in the whole run record-5
+(commit 23a0b84). The SRAM clock pins are driven ahead of the registers, by
+65 ps on average at SS and 37 ps at FF, which covers the hold time of their
 inputs. The register slice's 167 flops at the sample pins are clocked at
-344.7 ps at SS and 217.3 ps at FF, within 2.3 ps of each other. Both resets are active low and may be
+347.0 ps at SS and 212.8 ps at FF on average, within 4.1 ps of each other. Both resets are active low and may be
 asserted at any time. Each is synchronized inside the block, and the
 interface specification (section 5) gives what a reset of one domain does.
 
@@ -160,20 +161,25 @@ VSS crossing every 30 um in both directions, so the chip must give at least
 that. The chip's own grid drop adds to the block's and must be budgeted at
 the top level. Each 256x256 macro is taken at 4 mW and the 64x256 at 1.5 mW.
 
-The static drop in record-4 (commit ae7b65d) was 1.27% on VDD, worst at a
-clock branch buffer at (121.1, 103.4) um, and 0.63% on VSS, with feed
-points every 30 um. Power on the workload run (two 24-timestep chunks with
-the weights preloaded, 599 us) at each corner is given in the following
-table. TT is the sign-off command's own figure; SS and FF come from the same
-check run at those corners (``make power-corners``) on the same layout.
+The static drop in record-5 (commit 23a0b84) was 0.83% on VSS, worst at a
+clock buffer at (159.4, 94.0) um, and 0.60% on VDD, with feed points every
+30 um. Power on the workload run (two 24-timestep chunks with the weights
+preloaded, 599 us) at each corner is given by kind in the following table.
+TT is the sign-off command's own figure; SS and FF come from the same check
+run at those corners (``make power-corners``) on the same layout. Leakage is
+counted in the other columns too.
 
-======  =========  ================  ============  ==========  ==============
-Corner  Total, mW  SRAM macros, mW   Leakage, mW   Clock, mW   Source
-======  =========  ================  ============  ==========  ==============
-TT      53.8       39.0              1.4           5.9         record-4
-SS      51.3       39.0              1.8           4.7         ``power_ss``
-FF      58.2       39.0              1.3           7.8         ``power_ff``
-======  =========  ================  ============  ==========  ==============
+======  =========  ==========  =========  ====================  ===========
+Corner  Total, mW  SRAM, mW    Clock, mW  Registers, logic, mW  Leakage, mW
+======  =========  ==========  =========  ====================  ===========
+TT      52.8       39.0        4.9        8.9                   1.3
+SS      50.4       39.0        3.9        7.4                   1.7
+FF      56.8       39.0        6.5        11.3                  1.3
+======  =========  ==========  =========  ====================  ===========
+
+Against release 1.2 (53.8, 51.3 and 58.2 mW), the clock tree's smaller
+leaf buffers take 0.9 mW off at TT, and the 4,953 fewer hold buffers less
+than 0.1 mW.
 
 The SRAM figure is the same at every corner, because the macros have one
 typical view, so it is an estimate at SS and FF.
@@ -186,6 +192,15 @@ chains 0 to 14 on ``clk`` and chain 15 on ``pclk``. No chain crosses between
 the clocks, and each chain inverts, because the kit's scan flop has only an
 inverted output. ``scan_mode`` must be 1 during shift and capture, where it
 bypasses both reset synchronizers, and 0 in use. ``scan_en`` selects shift.
+
+The chains hold 678 flip-flops (chain 0) or 677 (chains 1 to 14) on
+``clk`` and 93 on ``pclk``. Each is stitched by location after placement
+and ordered again once the clock tree stands, so that 8,712 of the 10,233
+hops between flip-flops join two flip-flops of the same clock-tree leaf.
+``nemours_bc_chains.txt`` gives each chain's clock and length and its
+flip-flops from ``scan_in`` to ``scan_out`` (the pattern generator needs
+this order), and ``make scan-sim`` shifts a pattern through every chain of
+the routed netlist with that file.
 
 In shift both clocks run at 10 ns (the ``shift`` constraints), in any phase
 to each other. In capture the crossings between ``clk`` and ``pclk`` have no
@@ -224,14 +239,14 @@ arc of a timing model can carry. Their slack under the top is therefore not
 compared with the block's. The top must bound each reset wire up to the block
 pin, and leave for the block the delay from the pin to its synchronizer that
 is given in the following table. The delays are those that ``make
-check-views`` gave on the routed block of record-4 (commit ae7b65d), with the
+check-views`` gave on the routed block of record-5 (commit 23a0b84), with the
 budget's driving cell at the pin and its own delay left out.
 
 =========  ==============================================  ========  ========
 Pin        Synchronizer flops                              SS, ps    FF, ps
 =========  ==============================================  ========  ========
-rst_n      ``u_core_reset.u_stage0`` and ``u_stage1``      34.2      17.9
-presetn    ``u_apb_reset.u_stage0`` and ``u_stage1``       36.1      17.9
+rst_n      ``u_core_reset.u_stage0`` and ``u_stage1``      33.1      17.4
+presetn    ``u_apb_reset.u_stage0`` and ``u_stage1``       35.7      17.8
 =========  ==============================================  ========  ========
 
 ``make check-views`` fails on any input that reaches an asynchronous register
@@ -267,15 +282,19 @@ obstructions alone left one spacing violation on M4 at
 ``s_axis_tdata[48]``, which the pin windows removed.
 
 ``make flat-top-timing`` times the block's netlist and SPEF flat inside the
-routed trial top, with the top's wires extracted, against the block alone.
-At FF, hold inside the block moved by less than 0.01 ps in every class, and
-the ports gained up to 18.6 ps from the trial's wires. The trial top has no
-clock tree, flops or logic of its own, so this says nothing of a real top's
-clock paths.
+routed trial top, once with the top's nets as bare joins and once with
+their extracted wires. On record-5's layout hold at FF moved by less than
+0.01 ps in every class but the ports, which gained up to 17.4 ps from the
+trial's wires. At SS, the 361 endpoints whose setup moved by more than 1 ps
+all have their worst path in the top from a port (``apb_paddr[14]``,
+``m_axis_tready`` and the sample inputs, up to 200.7 ps at the slice's
+valid flags, which the trial's wires from the die's edge add), and no path
+between the block's registers moved. The trial top has no clock tree, flops or logic of
+its own, so this says nothing of a real top's clock paths.
 
 Every port agrees within 2 ps in both modes at SS and FF in the whole run
-record-4: 231 ports are compared in each mode and corner, the worst by
-1.32 ps (``scan_in[14]``, hold at FF), and the two resets and, in ``shift``,
+record-5: 231 ports are compared in each mode and corner, the worst by
+1.11 ps (``scan_in[14]``, hold at FF), and the two resets and, in ``shift``,
 ``scan_en`` are listed apart (section 7). Release 1.1 failed this check on
 ``s_axis_tdata[32]`` to ``[36]``, whose paths ran through the header
 arithmetic of the front end and a full adder's output-to-output arc, which

@@ -27,6 +27,7 @@ release-2       80acd92  whole sign-off       +66.2     0      +11.1    0       
 release-3       1f52378  whole sign-off       +66.2     0      +11.1    0         0          8,065
 record-4        ae7b65d  whole sign-off       +43.2     0      +17.3    0         0          8,193
 release-4       a0d24cd  whole sign-off       +43.2     0      +17.3    0         0          8,193
+record-5        23a0b84  whole sign-off       +34.8     0      +11.3    0         0          7,739
 ==============  =======  ===================  ========  =====  =======  ========  =========  ==========
 
 place-1 ran on the RTL before commit fcb561d; its WNS comes from the flow's
@@ -59,6 +60,18 @@ release-4: ``make final`` reached the final DEF in 3.6 minutes, and the
 sign-off command run with ``--only slack,electrical`` on it passed both, with
 setup +66.2 ps at SS and hold +11.1 ps at FF as in release-3. No whole run
 was made on it.
+record-5 is ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of
+release 1.3's layout (commit 23a0b84, 82 minutes with the project checks):
+scan chains ordered by clock-tree leaf, a clock tree of three buffer sizes
+and repair margins from measured losses, on release 1.2's netlist. SIGNOFF
+PASS with 28 checks passed, and every project check passed and failed on
+its planted fault. Its final DEF is identical to that of trial k
+(``closure.rst``, section 6.3).
+Release 1.2 was rebuilt from a clean checkout of its commit (a0d24cd) after
+record-5: ``make final`` gave a final DEF identical to record-4's, and the
+sign-off command run with ``--only slack,electrical`` on it passed both,
+with setup +43.2 ps at SS and hold +17.3 ps at FF as in release-4. No whole
+run was made on it.
 
 2. Records
 ==========
@@ -75,8 +88,9 @@ The runs that changed the plan or the flow have a record of their own:
   with the abstract's pin windows, the ``shift`` models, and the register
   slice of release 1.2 with the input cone check.
 - ``closure.rst``: the changes from release-1 to the signed-off layout, the
-  excerpts of record-2 and of record-4 (worst paths, hold margin by class,
-  cells added after synthesis, the change from release 1.1), and what the
-  hold margins rest on.
+  excerpts of record-2, record-4 and record-5 (worst paths, hold margin by
+  class, cells added after synthesis, power by kind, the change from the
+  release before), flat timing at a top level, the repair margins measured
+  from record-4, the scan hops by clock leaf, and the trials of release 1.3.
 - ``lane_slack.rst``: each lane's accumulate-loop slack at SS and FF in
-  record-4.
+  record-5, with the other paths into the accumulator listed apart.
