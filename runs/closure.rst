@@ -508,17 +508,19 @@ Margins are given as clock tree / routing / ECO in ps; release 1.2 had hold
 20/15/12 and setup 30/20/5, and its layout gives 6,500 hold buffers,
 53,153 cells, 7.2% SLVT and 53.83 mW. Trial k is release 1.3, and its final
 DEF is the one that ``make final`` builds from commit 23a0b84. Three more
-trials were stopped at the tree: ``-sink_clustering_size 40`` left the
-leaves as they were (584 BUFx12f), a BUFx6f sink buffer made 841 leaves,
-and routing's repair without threshold swaps upsized 3,579 cells.
+trials were not taken further: on c's margins, with
+``-sink_clustering_size 40`` (g) the tree kept its leaves (584 BUFx12f)
+and a BUFx6f sink buffer (i) made 841 leaves; on f's tree with hold
+15/12/5 and setup 9/4/0, routing's repair without threshold swaps (l)
+upsized 3,579 cells instead.
 
 The chains by leaf took the hold buffers under the target by themselves
 (trial a), but moved power by less than 0.1 mW: the 6,500 hold buffers of
 release 1.2 took 0.15 mW, and its clock tree 5.8 mW, of which the 508 leaf
 buffers (all BUFx12f) took 4.1 mW. With three sizes to choose from, the
 tree drove its leaves mostly with BUFx4f and BUFx6f (218 and 361 of 806
-tree buffers in release 1.3), and clock power fell from 5.86 to 4.94 mW. Trials b, e, f and h
-show the other cost: when global routing ends within about 9 ps of its
+tree buffers in release 1.3), and clock power fell from 5.86 to 4.94
+mW. Trials b, e, f and h show the other cost: when global routing ends within about 9 ps of its
 setup margin, its repair sizes the whole design together, the SLVT share
 doubles and register power rises. Trial j met every target with the
 clock-tree setup margin at 9 ps, 1.3 ps clear of that repair; release 1.3

@@ -28,6 +28,7 @@ release-3       1f52378  whole sign-off       +66.2     0      +11.1    0       
 record-4        ae7b65d  whole sign-off       +43.2     0      +17.3    0         0          8,193
 release-4       a0d24cd  whole sign-off       +43.2     0      +17.3    0         0          8,193
 record-5        23a0b84  whole sign-off       +34.8     0      +11.3    0         0          7,739
+release-5       556af2e  whole sign-off       +34.8     0      +11.3    0         0          7,739
 ==============  =======  ===================  ========  =====  =======  ========  =========  ==========
 
 place-1 ran on the RTL before commit fcb561d; its WNS comes from the flow's
@@ -67,6 +68,11 @@ and repair margins from measured losses, on release 1.2's netlist. SIGNOFF
 PASS with 28 checks passed, and every project check passed and failed on
 its planted fault. Its final DEF is identical to that of trial k
 (``closure.rst``, section 6.3).
+release-5 is ``make signoff SIGNOFF_ARGS=--release`` on a clean checkout of
+release 1.3 (commit 556af2e, 56 minutes with the project checks): SIGNOFF
+PASS with 29 checks passed, ``record`` among them, on a final DEF identical
+to record-5's, and every project check passed and failed on its planted
+fault, ``check-views`` included.
 Release 1.2 was rebuilt from a clean checkout of its commit (a0d24cd) after
 record-5: ``make final`` gave a final DEF identical to record-4's, and the
 sign-off command run with ``--only slack,electrical`` on it passed both,
