@@ -123,6 +123,12 @@ at 25 bits. A base is sent when ``best`` is not 0 and differs from the
 ``best`` of the previous timestep. At the start of every chunk the previous
 ``best`` is taken as 0, so repeats never collapse across chunks.
 
+In ECO 1 (release 1.4.1) the quality is
+``q = min(255, floor((L[best] - second) / 8))``, with the difference still
+taken at 25 bits, so it reaches 255 from a margin of 2,040 instead of 4,080.
+Every other field and the order of the base-call stream are those of release
+1.4.
+
 3. Memory image
 ===============
 
