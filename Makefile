@@ -16,7 +16,7 @@ CHECK_STAGE ?= 7_dplace
 
 export RESULT_DIR := $(BUILD)
 
-.PHONY: all synth floorplan pdn scan_swap gplace stitch place cts route eco final views check-views probe-model-arcs equiv check-floorplan check-scripts check-gplace check-lanes check-clocks path-report lane-table scan-hops power-sources image clean-flow FORCE
+.PHONY: all synth floorplan pdn scan_swap gplace spares stitch place cts route eco final views check-views probe-model-arcs equiv check-floorplan check-scripts check-gplace check-lanes check-clocks path-report lane-table scan-hops power-sources image clean-flow FORCE
 
 all: place
 
@@ -68,7 +68,12 @@ $(BUILD)/5_gplace.md5: $(BUILD)/4_scan_swap.odb flow/place.tcl $(SETTINGS) $(FUN
 $(BUILD)/5_gplace.odb: $(BUILD)/5_gplace.md5
 	$(call run,$(PNR) $(PNR_ARGS) flow/place.tcl,5_gplace)
 
-$(BUILD)/6_stitch.md5: $(BUILD)/5_gplace.odb flow/scan_stitch.tcl $(SETTINGS) $(FUNC_SDC) FORCE
+$(BUILD)/5_spares.md5: $(BUILD)/5_gplace.odb flow/spares.tcl $(SETTINGS) $(FUNC_SDC) FORCE
+	$(call stamp,$(PNR) $(PNR_ARGS))
+$(BUILD)/5_spares.odb: $(BUILD)/5_spares.md5
+	$(call run,$(PNR) $(PNR_ARGS) flow/spares.tcl,5_spares)
+
+$(BUILD)/6_stitch.md5: $(BUILD)/5_spares.odb flow/scan_stitch.tcl $(SETTINGS) $(FUNC_SDC) FORCE
 	$(call stamp,$(PNR) $(PNR_ARGS))
 $(BUILD)/6_stitch.odb: $(BUILD)/6_stitch.md5
 	$(call run,$(PNR) $(PNR_ARGS) flow/scan_stitch.tcl,6_stitch)
@@ -105,6 +110,7 @@ floorplan: $(BUILD)/2_floorplan.odb
 pdn:       $(BUILD)/3_pdn.odb
 scan_swap: $(BUILD)/4_scan_swap.odb
 gplace:    $(BUILD)/5_gplace.odb
+spares:    $(BUILD)/5_spares.odb
 stitch:    $(BUILD)/6_stitch.odb
 place:     $(BUILD)/7_dplace.odb
 cts:       $(BUILD)/8_cts.odb
@@ -661,7 +667,7 @@ check-depth: $(DEPTH_NETLIST)
 #------------------------------------------------------------------------------
 # Checks of every landing
 #------------------------------------------------------------------------------
-CI_STEPS := check-model function gplace early place check-floorplan check-scripts check-gplace xcheck bench-faults check-depth
+CI_STEPS := check-model function eco1-bench-short gplace early place check-floorplan check-scripts check-gplace xcheck bench-faults check-depth
 
 ci:
 	@passed=0; failed=0; \
@@ -688,3 +694,6 @@ signoff: final views
 	$(MAKE) --no-print-directory check-views || status=1; \
 	$(MAKE) --no-print-directory -j 3 stage-slack || status=1; \
 	exit $$status
+
+include eco/eco1/function.mk
+include scripts/spare_report.mk

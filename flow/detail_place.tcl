@@ -33,6 +33,17 @@ repair_design
 # The chains load every flip-flop output; sizing and buffering win that back
 repair_timing -setup -skip_remap
 detailed_placement
+
+# The spare islands stay where they are legalized now, through the tree,
+# its repairs and routing
+set spares 0
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+        incr spares
+    }
+}
+puts "detail_place: $spares spare cells fixed"
 improve_placement
 check_placement -verbose
 estimate_parasitics -placement

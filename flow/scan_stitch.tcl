@@ -2,7 +2,7 @@
 # scan_stitch.tcl: scan chains by location and the scan_en tree
 #==============================================================================
 source flow/settings.tcl
-read_stage 5_gplace
+read_stage 5_spares
 
 set block [ord::get_db_block]
 

@@ -100,6 +100,27 @@ set scan_trunk_buffer  BUFx12f_ASAP7_75t_R
 set acc_pattern        *.u_lane.acc*
 
 #------------------------------------------------------------------------------
+# Spare cells
+#------------------------------------------------------------------------------
+# Islands on a 28 um grid leave no point of a free plane farther than 19.8 um
+# from an island's centre; islands are added where a placed cell is farther
+# than 20 um. The mix, against the synthesized netlist's gates by unit
+# (runs/spares.rst): inverters, the commonest gate of every unit; NAND2 and
+# NOR2, which with inverters give the AND, OR, AO and OA forms that make up
+# most of the netlist; AOI21 and OAI21, the AO21 and OA21 forms in one cell;
+# XOR2 and XNOR2 for the sums and compares that full adders carry; buffers
+# of two strengths for long wires and fanout; a flip-flop for a new state
+# bit. Two of each of the three simplest and one of the rest, 14 cells and a
+# tie cell an island, 1.6% of the placed cells. RVT, the flavour that
+# synthesis maps first: a patch then leaks little and keeps the SLVT share.
+# One TIELO ties every input of an island low.
+set spare_pitch        28.0
+set spare_reach        20.0
+set spare_vt           R
+set spare_mix          {NAND2x1 2 NOR2x1 2 INVx1 2 AOI21x1 1 OAI21x1 1 XOR2x1 1 XNOR2x1 1 BUFx2 1 BUFx4 1 DFFHQNx1 1}
+set spare_tie          TIELOx1
+
+#------------------------------------------------------------------------------
 # Clock tree
 #------------------------------------------------------------------------------
 # LVT buffers on M5 wires give the least insertion delay, and so the least
@@ -122,6 +143,8 @@ set gate_clock_buffer  BUFx4f_ASAP7_75t_L
 # here, setup 4.2). Setup stays at 12 ps here because at 5 ps global
 # routing came out at 7 ps, inside the 1% of the period that its repair
 # aims beyond the margin, and that repair swapped 5,558 cells' thresholds.
+# On release 1.4's first layout with spares the rule gave 13.2 ps for hold
+# here; 15 stays, above it, so that the tree's repair is release 1.3's.
 set cts_setup_margin   12.0
 set cts_hold_margin    15.0
 
@@ -138,10 +161,11 @@ set clock_branches {
 # Routing
 #------------------------------------------------------------------------------
 set route_layer_adjustments {M2 0.50 M3 0.35 M4-M7 0.15}
-# Hold: the ECO's 5 ps and 7.2 ps of loss to the routed layout. Setup: none,
-# since the near paths gained 1.8 ps or more on the way.
+# Hold: the ECO's 6 ps and 7.0 ps of loss to the routed layout, measured on
+# release 1.4's first layout with spares (runs/closure.rst, section 7).
+# Setup: none, since the near paths gained 0.3 ps or more on the way.
 set route_setup_margin  0.0
-set route_hold_margin   12.0
+set route_hold_margin   13.0
 set route_least_setup   -10.0
 set route_least_hold    -5.0
 set route_iterations    64
@@ -151,11 +175,12 @@ set fill_cells          {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_7
 #------------------------------------------------------------------------------
 # ECO
 #------------------------------------------------------------------------------
-# Each is the worst loss from the ECO's result to the sign-off: hold 4.4 ps,
-# setup none (the sign-off read the near paths 10 ps better). The lanes keep
+# Each is the worst loss from the ECO's result to the sign-off: hold 6.0 ps
+# on release 1.4's first layout with spares, setup none (the sign-off read
+# the near paths 6 ps better). The lanes keep
 # the 25 ps that the specification asks, and lost nothing on the way.
 set eco_setup_margin    0.0
-set eco_hold_margin     5.0
+set eco_hold_margin     6.0
 set eco_lane_margin     25.0
 
 #------------------------------------------------------------------------------

@@ -5,7 +5,9 @@ import os, re, sys
 import klayout.db as db
 import klayout.lay as lay
 
-def_path, png_path = sys.argv[1], sys.argv[2]
+# --spares marks the spare-cell islands over paler cells
+spares = "--spares" in sys.argv[1:]
+def_path, png_path = [argument for argument in sys.argv[1:] if argument != "--spares"]
 kit = os.environ["FLOW_HOME"] + "/platforms/asap7/lef/"
 lefs = ["asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_L_1x_220121a.lef",
         "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeram7_256x256.lef", "fakeram7_64x256.lef"]
@@ -24,11 +26,12 @@ die = db.Box(*[int(value) for value in re.search(r"^DIEAREA \( (\d+) (\d+) \) \(
 picture = db.Layout()
 picture.dbu = 0.001
 top = picture.create_cell("nemours_bc")
-names = ["cells", "macros", "notch", "outline", "pins", "text"]
+names = ["cells", "macros", "notch", "outline", "pins", "text"] + (["spares", "islands"] if spares else [])
 layers = {name: picture.layer(number, 0) for number, name in enumerate(names, start=1)}
 
 # Standard cells without fill and taps, and macros with their names
 physical = re.compile(r"^(FILLER|TAPCELL|DECAP)")
+islands = {}
 components = re.search(r"^COMPONENTS.*?^END COMPONENTS", def_text, re.M | re.S).group(0)
 for name, master, x, y, orient in re.findall(r"^\s+- (\S+) (\S+)[^;]*?\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+)", components, re.M):
     if physical.match(master):
@@ -44,8 +47,21 @@ for name, master, x, y, orient in re.findall(r"^\s+- (\S+) (\S+)[^;]*?\+ (?:FIXE
         label.halign = db.HAlign.HAlignCenter
         label.valign = db.VAlign.VAlignCenter
         top.shapes(layers["text"]).insert(label)
+    elif spares and re.match(r"spare_\d+_", name):
+        top.shapes(layers["spares"]).insert(box)
+        island = int(name.split("_")[1])
+        islands[island] = islands.get(island, box) + box
     else:
         top.shapes(layers["cells"]).insert(box)
+
+# Islands framed 1.5 um out and numbered above the frame
+for island, box in islands.items():
+    frame = box.enlarged(1500, 1500)
+    top.shapes(layers["islands"]).insert(db.Region(frame) - db.Region(frame.enlarged(-400, -400)))
+    number = db.Text(str(island), db.Trans(frame.center().x, frame.top + 2500))
+    number.halign = db.HAlign.HAlignCenter
+    number.valign = db.VAlign.VAlignCenter
+    top.shapes(layers["text"]).insert(number)
 
 # Notch: the blockage at the north-east corner
 blockages = re.search(r"^BLOCKAGES.*?^END BLOCKAGES", def_text, re.M | re.S).group(0)
@@ -103,6 +119,8 @@ view.max_hier()
 view.clear_layers()
 styles = {"notch": (0xc8c8c8, 0xc8c8c8, 0), "cells": (0x4a7fc0, 0x4a7fc0, 0), "macros": (0xb8dba0, 0x2f5f20, 0),
           "outline": (0x000000, 0x000000, 1), "pins": (0xd02020, 0xd02020, 0), "text": (0x000000, 0x000000, 0)}
+if spares:
+    styles.update({"cells": (0xbcd0e8, 0xbcd0e8, 0), "spares": (0xe07000, 0xe07000, 0), "islands": (0xd00000, 0xd00000, 0)})
 for name, (fill, frame, dither) in styles.items():
     properties = lay.LayerPropertiesNode()
     properties.source = f"{names.index(name) + 1}/0"
@@ -112,4 +130,4 @@ for name, (fill, frame, dither) in styles.items():
     properties.width = 2 if name in ("outline", "macros") else 0
     view.insert_layer(view.end_layers(), properties)
 view.zoom_box(db.DBox(-8, -8, die.right / 1000 + 8, die.top / 1000 + 8))
-view.save_image(png_path, 700, 560)
+view.save_image(png_path, *((1050, 840) if spares else (700, 560)))
