@@ -696,4 +696,5 @@ signoff: final views
 	exit $$status
 
 include eco/eco1/function.mk
+include eco/eco1/layout.mk
 include scripts/spare_report.mk
