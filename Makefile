@@ -688,7 +688,7 @@ SIGNOFF_ARGS ?=
 signoff: final views
 	@status=0; \
 	$(SIGNOFF) run signoff/nemours_bc.toml -j $(SIGNOFF_J) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory check-lanes check-clocks path-report scan-sim scan-hops xcheck || status=1; \
+	$(MAKE) --no-print-directory check-lanes check-clocks path-report scan-sim scan-hops xcheck spare-report || status=1; \
 	$(MAKE) --no-print-directory check-scripts CHECK_STAGE=final || status=1; \
 	$(MAKE) --no-print-directory check-depth DEPTH_NETLIST=$(BUILD)/final.v || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
