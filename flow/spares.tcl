@@ -9,10 +9,10 @@
 # added where placed cells are left out of reach. The gates are held from
 # repair and sizing. The flip-flops have their clock tied low like their
 # data: an ECO that needs one joins its CLK to the nearest clk leaf in
-# metal. On the tree they cost 0.3 mW of clock power and some 700 hold
-# buffers, whether as a branch of their own or of the control branch, and
-# raised the SLVT share (runs/closure.rst, section 7). They are left out of
-# repair, which has nothing to time on them. Detailed placement legalizes
+# metal. On a clock branch of their own they cost 0.3 mW of clock power and
+# 1,110 more hold buffers; on the control branch, 70 more hold buffers and
+# 0.4 points of SLVT share (runs/closure.rst, section 7). Repair has nothing
+# to time on them. Detailed placement legalizes
 # the islands once and fixes them, so that nothing moves them after.
 source flow/settings.tcl
 read_stage 5_gplace
