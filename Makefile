@@ -698,3 +698,4 @@ signoff: final views
 include eco/eco1/function.mk
 include eco/eco1/layout.mk
 include scripts/spare_report.mk
+include eco/eco1/report.mk
