@@ -311,6 +311,9 @@ set pin_switching 0.0
 foreach inst $flops {
     set power [sta::instance_power [sta::find_instance [$inst getName]] $corner]
     set flop_internal [expr {$flop_internal + [lindex $power 0]}]
+    # A CLK pin tied low does not switch
+    set clock_net [[$inst findITerm CLK] getNet]
+    if {$clock_net eq "NULL" || [string match spare_*_tie_lo [$clock_net getName]]} continue
     set capacitance [get_property [get_lib_pins */[[$inst getMaster] getName]/CLK] capacitance]
     set pin_switching [expr {$pin_switching + $capacitance * 1e-15 * $supply ** 2 / ($period * 1e-12)}]
 }
