@@ -118,7 +118,7 @@ $(ECO1_BUILD)/8_cts_chains.txt: $(ECO1_BASE)/8_cts_chains.txt
 eco1-views: eco1 $(ECO1_BUILD)/8_cts_chains.txt
 	@$(ECO1_AS_BUILD) views check-views
 
-eco1-signoff: eco1 $(ECO1_BUILD)/8_cts_chains.txt
+eco1-signoff: eco1 $(ECO1_BUILD)/8_cts_chains.txt $(ECO1_BASE)/final.gds
 	@status=0; \
 	$(SIGNOFF) run signoff/nemours_bc_eco1.toml -j $(SIGNOFF_J) $(ECO1_SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory eco1-start-fault eco1-tell-apart eco1-cases-check || status=1; \
