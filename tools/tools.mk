@@ -8,6 +8,9 @@
 SYNTH        := gatesyn
 SYNTH_SCRIPT := tools/synth.tcl
 
+# Maps an ECO's patch onto the spare cells' kinds
+ECO_MAPPER   := tools/eco_map.sh
+
 #------------------------------------------------------------------------------
 # Place and route, layout scripts
 #------------------------------------------------------------------------------
