@@ -37,13 +37,13 @@ $(ECO1_BUILD)/0_start.odb: $(ECO1_BUILD)/0_start.md5
 	@grep '^start: PASS' $(ECO1_BUILD)/0_start.log
 
 $(ECO1_BUILD)/connections.md5: $(ECO1_BUILD)/1_synth.v $(ECO1_BASE)/1_synth.v $(ECO1_BUILD)/0_start.odb $(ECO1_BASE)/final.v $(ECO1_BASE)/final.def \
-                         scripts/eco_patch.py scripts/eco_map.sh FORCE
+                         scripts/eco_patch.py $(ECO_MAPPER) FORCE
 	$(call stamp,python3 scripts/eco_patch.py $(ECO1_KINDS))
 $(ECO1_BUILD)/connections.tcl: $(ECO1_BUILD)/connections.md5
 	@echo eco1 connections
 	@python3 scripts/eco_patch.py --old-synth $(ECO1_BASE)/1_synth.v --new-synth $(ECO1_BUILD)/1_synth.v \
 	    --layout $(ECO1_BASE)/final.v --def $(ECO1_BASE)/final.def --liberty $(ECO1_LIBERTY) \
-	    --spare-liberty $(ECO1_BUILD)/spares.genlib --spare-kinds $(ECO1_KINDS) --mapper scripts/eco_map.sh \
+	    --spare-cells $(ECO1_BUILD)/spare_cells.txt --spare-kinds $(ECO1_KINDS) --mapper $(ECO_MAPPER) \
 	    --work $(ECO1_BUILD)/patch --tcl $@ --report $(ECO1_BUILD)/connections.rpt > $(ECO1_BUILD)/connections.log 2>&1 \
 	    || { tail -5 $(ECO1_BUILD)/connections.log; exit 1; }
 
