@@ -93,6 +93,7 @@ set added_kinds {
     "clock gate buffers"        {\.u_icg_clkbuf\d*$}           repeater
     "scan enable tree"          {^scan_en_tree_\d+_\d+$}       buffer
     "scan lockup latches"       {lockup}                       latch
+    "spare cells"               {^spare_\d+_}                  spare
     "tie cells"                 {}                             tie
     "tap cells"                 {^TAP_TAPCELL_ROW_}            tap
     "end caps"                  {^PHY_EDGE_ROW_}               tap
@@ -109,6 +110,7 @@ proc master_fits {master family} {
         tie      { return [regexp {^TIE(HI|LO)} $master] }
         tap      { return [regexp {^TAPCELL} $master] }
         fill     { return [regexp {^(FILLER|DECAP)} $master] }
+        spare    { return 1 }
     }
     return 0
 }
