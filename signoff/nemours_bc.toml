@@ -13,3 +13,10 @@ patience = 3
 synth = "build/nemours_bc/1_synth.v"
 def   = "build/nemours_bc/final.def"
 gds   = "build/nemours_bc/final.gds"
+
+# ---------------------------------------------------------------------------
+# Power
+# ---------------------------------------------------------------------------
+# The workload run loads the image at the real APB period for this check
+[power]
+workload = "+test=workload"

@@ -35,12 +35,6 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched by the layout scripts"
 
-# ---------------------------------------------------------------------------
-# Power
-# ---------------------------------------------------------------------------
-# The workload run loads the image at the real APB period for this check
-[power]
-workload = "+test=workload"
 
 # ---------------------------------------------------------------------------
 # Structure

@@ -17,6 +17,14 @@ def   = "build/eco1/final.def"
 gds   = "build/eco1/final.gds"
 
 # ---------------------------------------------------------------------------
+# Power
+# ---------------------------------------------------------------------------
+# The workload run loads the image at the real APB period, with ECO 1's
+# vectors
+[power]
+workload = "+test=workload +cases=eco/eco1/cases/"
+
+# ---------------------------------------------------------------------------
 # Base layers, clock tree and boundary of release 1.4
 # ---------------------------------------------------------------------------
 [frozen]
