@@ -43,6 +43,9 @@ FORCE:
 #------------------------------------------------------------------------------
 # Flow stages
 #------------------------------------------------------------------------------
+# FLOW_HELD=1 takes the stage rules away, so that checks of another build
+# folder (ECO 1's) read its files as they are and never make them
+ifndef FLOW_HELD
 $(BUILD)/1_synth.md5: $(RTL_FILES) $(SYNTH_SCRIPT) $(FUNC_SDC) FORCE
 	$(call stamp,$(SYNTH) $(SYNTH_SCRIPT))
 $(BUILD)/1_synth.v: $(BUILD)/1_synth.md5
@@ -104,6 +107,7 @@ $(BUILD)/final.gds.md5: $(BUILD)/final.def flow/merge_gds.py FORCE
 	$(call stamp,$(KLAYOUT_PYTHON))
 $(BUILD)/final.gds: $(BUILD)/final.gds.md5
 	$(call run,$(KLAYOUT_PYTHON) flow/merge_gds.py $(BUILD)/final.def $@,11_gds)
+endif
 
 synth:     $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb

@@ -20,6 +20,7 @@ ECO1_KINDS     := NAND2x1 NOR2x1 INVx1 AOI21x1 OAI21x1 XOR2x1 XNOR2x1 BUFx2
 
 .PHONY: eco1 eco1-synth eco1-start-fault eco1-start-record
 
+ifndef FLOW_HELD
 $(ECO1_RTL_FILES): eco1-src ;
 
 $(ECO1_BUILD)/1_synth.md5: $(ECO1_RTL_FILES) $(SYNTH_SCRIPT) $(FUNC_SDC) FORCE
@@ -72,6 +73,7 @@ $(ECO1_BUILD)/final.gds.md5: $(ECO1_BUILD)/final.def flow/merge_gds.py FORCE
 $(ECO1_BUILD)/final.gds: $(ECO1_BUILD)/final.gds.md5
 	@echo eco1 gds
 	@$(KLAYOUT_PYTHON) flow/merge_gds.py $(ECO1_BUILD)/final.def $@ > $(ECO1_BUILD)/gds.log 2>&1 || { tail -5 $(ECO1_BUILD)/gds.log; exit 1; }
+endif
 
 define eco1_stage
 	@echo eco1 $(2)
@@ -101,17 +103,18 @@ eco1-start-record: $(ECO1_BASE)/final.def
 # ECO 1's views, checks and sign-off
 #------------------------------------------------------------------------------
 # The scan chains are release 1.4's. The project checks run on ECO 1's
-# layout as on the block's, each in folders of its own, with the build's
-# layout files held as they are.
+# layout as on the block's, each in folders of its own, with the stage
+# rules taken away so that nothing in the ECO's folder is made again.
 ECO1_SIGNOFF_ARGS ?=
-ECO1_HELD   := $(foreach file,final.odb final.def final.v final.spef final.gds 8_cts_chains.txt,-o $(ECO1_BUILD)/$(file))
-ECO1_AS_BUILD = $(MAKE) --no-print-directory BUILD=$(ECO1_BUILD) ECO1_BASE=$(ECO1_BASE) VIEWS=$(ECO1_BUILD)/views VIEW_CHECK=$(ECO1_BUILD)/check_views \
-                CONE_CHECK=$(ECO1_BUILD)/check_input_cones LANE_LOGS=$(ECO1_BUILD)/lanes SCAN_DIR=$(ECO1_BUILD)/scan \
-                SCAN_HOPS=$(ECO1_BUILD)/scan_hops PATH_REPORTS=$(ECO1_BUILD)/path_report $(ECO1_HELD)
+ECO1_AS_BUILD = $(MAKE) --no-print-directory FLOW_HELD=1 BUILD=$(ECO1_BUILD) ECO1_BASE=$(ECO1_BASE) VIEWS=$(ECO1_BUILD)/views \
+                VIEW_CHECK=$(ECO1_BUILD)/check_views CONE_CHECK=$(ECO1_BUILD)/check_input_cones LANE_LOGS=$(ECO1_BUILD)/lanes \
+                SCAN_DIR=$(ECO1_BUILD)/scan SCAN_HOPS=$(ECO1_BUILD)/scan_hops PATH_REPORTS=$(ECO1_BUILD)/path_report
 
+ifndef FLOW_HELD
 $(ECO1_BUILD)/8_cts_chains.txt: $(ECO1_BASE)/8_cts_chains.txt
 	@mkdir -p $(@D)
 	cp $< $@
+endif
 
 .PHONY: eco1-views eco1-signoff
 
