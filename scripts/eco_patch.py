@@ -339,7 +339,8 @@ def main():
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--patterns", type=int, default=1 << 16)
-    parser.add_argument("--reach", type=float, default=40.0, help="um from a driver beyond which a load gets a buffer")
+    parser.add_argument("--reach", type=float, default=40.0, help="um of load distance that one driver may carry")
+    parser.add_argument("--near", type=float, default=10.0, help="um within which a load stays on its driver")
     parser.add_argument("--buffer-kinds", nargs="+", default=["BUFx4", "BUFx2"])
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
@@ -632,9 +633,10 @@ def main():
         place_of[inst] = location.get(inst)
         connections.append([inst, pin, net, False])
 
-    # Loads far from their driver get a spare buffer beside the driver, so
-    # that no weak cell drives a long wire: on a net of the layout only the
-    # new loads count, since the old ones are routed already
+    # Where the loads beyond a few microns of their driver lie farther than
+    # the reach, one by one or together, they get a spare buffer beside the
+    # driver, so that no weak cell drives a long wire: on a net of the
+    # layout only the new loads count, since the old ones are routed already
     def driver_place(net):
         for inst, pin, other, output in connections:
             if output and other == net:
@@ -647,9 +649,11 @@ def main():
         origin = driver_place(net)
         if origin is None:
             continue
-        far = [c for c in connections if c[2] == net and not c[3] and place_of.get(c[0])
-               and abs(place_of[c[0]][0] - origin[0]) + abs(place_of[c[0]][1] - origin[1]) > args.reach]
-        if not far:
+        def reach(c):
+            return abs(place_of[c[0]][0] - origin[0]) + abs(place_of[c[0]][1] - origin[1])
+        loads = [c for c in connections if c[2] == net and not c[3] and place_of.get(c[0])]
+        far = [c for c in loads if reach(c) > args.near]
+        if not far or (max(reach(c) for c in far) <= args.reach and sum(reach(c) for c in far) <= args.reach):
             continue
         if not buffers:
             sys.exit(f"eco_patch: FAIL no free spare buffer for the long loads of {net}")
@@ -664,7 +668,7 @@ def main():
         connections.append([best[0], "Y", branch, True])
         by_kind[re.sub(r"_ASAP7_75t_\w+$", "", best[1])] += 1
         inserted += 1
-        say(f"eco_patch: {len(far)} loads of {net} over {args.reach:.0f} um from its driver at "
+        say(f"eco_patch: {len(far)} loads of {net} beyond {args.near:.0f} um from its driver at "
             f"({origin[0]:.1f}, {origin[1]:.1f}) behind {best[0]} at ({best[2]:.1f}, {best[3]:.1f})")
     say(f"eco_patch: {inserted} spare buffers for long loads")
 
