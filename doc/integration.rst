@@ -316,3 +316,58 @@ top level with its own clock tree, antenna ratios of top nets that end on the bl
 abstract carries no antenna values), current density, the drop in the top's
 own grid, and the block's GDS against a chip-level DRC deck with the readout
 controller in the notch.
+
+9. Release 1.4.1 (ECO 1) and the spare cells
+=============================================
+
+9.1 Telling the two apart
+-------------------------
+
+Release 1.4 and release 1.4.1 (ECO 1) share their base layers, outline,
+pins, clock tree and timing arcs to within the figures of section 8. They
+differ in two places (Nemours-BC interface specification, sections 3.1 and
+4.2), given in the following table.
+
+======================  ===============================  ===============================
+Item                    Release 1.4                      Release 1.4.1 (ECO 1)
+======================  ===============================  ===============================
+APB read of 0xC008      PSLVERR, PRDATA 0                ID, 0x4E421401
+APB write to 0xC008     PSLVERR, no effect               PSLVERR, no effect
+quality                 ``min(255, floor(margin/16))``   ``min(255, floor(margin/8))``
+======================  ===============================  ===============================
+
+Software reads 0xC008 once after reset: PSLVERR means release 1.4 and its
+quality calibration, 0x4E4214NN means release 1.4 with metal revision NN.
+A receiver that turns quality into a probability needs the calibration of
+the revision it reads; the base calls and every other field are the same.
+
+9.2 Views of ECO 1
+------------------
+
+``make eco1`` builds ECO 1's layout in ``build/eco1`` from release 1.4's
+routed database, and ``make eco1-views`` builds its views in
+``build/eco1/views`` and checks them as section 8 describes. The abstract,
+pins and timing arcs are checked again rather than taken over, since the
+routes of 131 nets changed.
+
+9.3 Spare cells
+---------------
+
+Release 1.4 carries 56 islands of spare cells on a 28 um grid over the
+rows of both legs, so that every placed cell has an island within about
+20 um (``runs/spares.rst`` gives the reach of each kind and the picture).
+Each island holds two NAND2x1, two NOR2x1, two INVx1, one each of AOI21x1,
+OAI21x1, XOR2x1, XNOR2x1, BUFx2, BUFx4 and DFFHQNx1, all RVT, and a TIELOx1
+whose net (``spare_NNN_tie_lo``) ties every input low, the flip-flop's CLK
+among them. Cells are named ``spare_NNN_<cell>_<n>``; a cell is free when
+its output is on no net. The gates are held from repair (dont_touch) and
+fixed in place.
+
+A later ECO uses them as ECO 1 does (``eco/eco1/README.rst``):
+synthesize the changed RTL, take the changed registers' cones from that
+netlist, map them onto free spares (``scripts/eco_patch.py``), rewire in
+metal and route the changed nets. A flip-flop that the change needs is a
+spare DFFHQNx1 whose CLK is joined to the nearest ``clk`` leaf net; the
+frozen check then lists it as an added sink of the clock tree, which that
+ECO's configuration must name. ECO 1 used 52 of the 672 spare gates and no
+flip-flop; the spares left free, by island, are in ECO 1's report.

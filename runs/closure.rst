@@ -760,3 +760,88 @@ full adder and one carry cell deeper. The block's drop from +66.2 to
 - The trials of section 6.3 ran on working copies with the settings named,
   not on commits of their own; only trial k's final DEF was rebuilt from a
   commit.
+
+7. Release 1.4: spare cells, and ECO 1 on its routed layout
+===========================================================
+
+7.1 Spare islands
+-----------------
+
+``flow/spares.tcl`` adds, after global placement, 56 islands of 14 cells
+and a tie cell each (784 cells): 52 on a 28 um grid over the rows of both
+legs and 4 where a placed cell was left over 20 um from the grid's islands.
+Inputs are tied low by the island's TIELOx1, outputs are open, the gates
+are dont_touch, and detailed placement legalizes the islands once and fixes
+them (``runs/spares.rst`` gives the mix against the netlist's gates by unit,
+the reach of each kind and the picture).
+
+7.2 Trials
+----------
+
+The trials below ran on working copies of the flow after commit edee319,
+from synthesis to the final layout; the counts come from the final DEF
+(``scripts/vt_share.py`` and the ``hold`` instances).
+
+=====  ======================================  ==========  ============  ======  ===============
+Trial  Settings                                Hold bufs   Placed cells  SLVT    Hold repair
+                                                                                 (tree, route)
+=====  ======================================  ==========  ============  ======  ===============
+s1     spare flip-flops on a clock branch of   2,366       50,085        6.3%    1,269 / 1,097
+       their own; route hold margin 12 ps
+s2     as s1, route 13 ps, ECO 6 ps            2,359       50,078        6.3%    1,269 / 1,090
+s3     as s2, spare flip-flops on the          1,319       48,731        6.5%    945 / 374
+       control branch
+s4     as s2, spare flip-flops' clock tied     1,249       48,463        6.1%    883 / 366
+       low (record-6's layout)
+=====  ======================================  ==========  ============  ======  ===============
+
+Release 1.3 had 1,547 hold buffers (858 / 689). On a branch of their own,
+the 56 spare flip-flops spread over the whole die and cost, against s4,
+386 more hold buffers at the tree and 724 more at routing, and 0.3 mW of
+clock power (28 clock cells, 317.9 uW, in the spare report of s2). On the control branch the hold buffers came back but the SLVT
+share rose to 6.5%, above release 1.3's 6.2%. With the clock tied low the
+spares add nothing to the tree; an ECO that needs a flip-flop joins its CLK
+to the nearest leaf net in metal. Release 1.4 takes s4.
+
+7.3 Repair margins
+------------------
+
+``make stage-slack`` on s1 (with ``signoff --only slack,electrical``) gave
+for hold at FF: worst loss from the ECO's result to sign-off 6.0 ps, 99.9th
+percentile loss to the routed layout 7.3 ps from the tree and 7.0 ps from
+global routing; so ECO 6, routing 13.0 and tree 13.2 ps, which s2 and s4
+took for the ECO and routing stages. record-6 (s4's layout) measured again:
+ECO 4.1 ps, and 6.4 ps from the tree and 10.6 ps from global routing, so
+the rule gives ECO 4.1, routing 14.7 and tree 10.5 ps. Release 1.4 sets
+routing 14.7 and ECO 4.1 ps (commit 23c9bf6), and keeps the tree's 15 ps,
+above the rule, so that the tree's repair stays release 1.3's. Setup: the
+rule gives 0 for the ECO and routing and 0.9 ps for the tree, which stays
+at 12 ps (section 6.3). The new margins added 12 hold buffers in the flow
+(1,261).
+
+7.4 IR drop
+-----------
+
+record-6 passed ``ir`` at 0.89% (VDD) and 0.81% (VSS), against release
+1.3's 0.60% and 0.83%: the worst rail rose from 0.83 to 0.89%. The worst
+VDD point is ``clk_branch_control`` (BUFx12f) at (121.1, 102.9) um, at the
+east end of a row that stops at the line buffer's halo; in release 1.3 the
+same buffer stood at (113.8, 107.2) um, inside the rows.
+Three changes were tried on working copies of s4, each timed with
+``signoff run --only ir,power``:
+
+=====  ===================================================  =====  =====  ========
+Try    Change                                               VDD %  VSS %  Power mW
+=====  ===================================================  =====  =====  ========
+a1     four sites of padding round every BUFx12f and        0.89   0.79   52.72
+       BUFx16f clock buffer after the tree
+a2     M7 straps at 5.4 um in place of 10.8 um, feed        0.81   1.21   52.59
+       points written again from the new straps
+a3     M5 straps 0.216 um wide in place of 0.12 um          0.97   0.45   52.74
+=====  ===================================================  =====  =====  ========
+
+None brought the worse rail under 0.83%: each moved the hot spot to another
+clock buffer beside the same macro edge (a3: the line buffer's clock feed
+at (121.0, 91.0) um) or to the other rail. Release 1.4 keeps release 1.3's
+grid, and the miss is listed in ``signoff/pending``; the limit is 3%.
+

@@ -1,10 +1,10 @@
 .. ===========================================================================
-.. README.rst: ECO 1 (release 1.4.1) function and its checks
+.. README.rst: ECO 1 (release 1.4.1), its function, layout and checks
 .. ===========================================================================
 
-==================================
-ECO 1 (release 1.4.1): function
-==================================
+==========================
+ECO 1 (release 1.4.1)
+==========================
 
 1. Change
 =========
@@ -186,3 +186,77 @@ Gate-level simulation, equivalence and the layout checks of ECO 1 are other
 checks of ``signoff/nemours_bc_eco1.toml`` and are not part of these
 targets. The 12 runs take 36.4 s against the bar of 40 s on this host, so
 a slower host has little room.
+
+6. Layout in metal only
+=======================
+
+6.1 The patch
+-------------
+
+No tool computes the functional patch. ``make eco1`` synthesizes the
+patched RTL with the release's synthesis script into ``build/eco1``, and
+``scripts/eco_patch.py`` compares that netlist with release 1.4's
+synthesized netlist and its routed netlist:
+
+- Every register data input, clock-gate enable, macro input and output
+  port whose cone differs in structure between the two synthesized
+  netlists is a candidate (7,233 here; synthesis restructures freely).
+- The new netlist and the routed netlist are simulated on the same values
+  of registers, inputs and macro outputs, 65,536 patterns in three blocks
+  (ones at one in two, one in eight and seven in eight, so that wide
+  decodes such as 0xC008 are met). A candidate whose value differs is a
+  changed register: 31 here, ``u_decoder.s4_margin[20:0]``,
+  ``u_apb_regs.apb_pslverr`` and the nine ``apb_prdata`` bits that are 1 in
+  0x4E421401.
+- Each changed register's cone in the new netlist is walked back until it
+  meets a net whose values the routed netlist already has (or their
+  complement), port nets left out, since each port meets its logic through
+  one buffer. Of the 31 registers, 20 (``s4_margin[20:1]``) only move to the
+  net that fed the next lower bit. The other 11 need 22 cells of the new
+  netlist on 54 nets of the layout.
+- Those cells are mapped by synthesis onto the spare kinds alone
+  (``tools/eco_map.sh``), and each mapped cell gets the nearest free spare
+  of its kind to the mean place of what it connects.
+
+The simulation only chooses; the sign-off's ``equiv`` check proves the
+patched layout equal to the patched RTL's netlist. The script's
+connections go to ``build/eco1/connections.tcl``, its report to
+``connections.rpt``.
+
+6.2 Stages
+----------
+
+Each stage saves its database in ``build/eco1``, at the flow's pinned
+thread counts.
+
+=========  ======================================================================
+Stage      Work
+=========  ======================================================================
+start      release 1.4's ``final.odb``, taken only if the DEF written from it is
+           release 1.4's final DEF byte for byte (``start.sha256``, written by
+           ``make eco1-start-record``)
+patch      the connections; nets whose pins changed lose their wires and get
+           global routes incrementally; fails if a cell changed master or place
+route      detailed routing of those nets
+fill       fails if the fill has a gap to fill; joins the supplies
+final      DEF, netlist, router's DRC check, extraction, timing
+=========  ======================================================================
+
+``make eco1-start-fault`` runs the start stage on release 1.4's database
+before routing, which it must refuse. A fix to timing or to an electrical
+rule would be made in metal as well: another spare, another route. None was
+needed.
+
+6.3 Checks
+----------
+
+``make eco1-signoff`` runs the sign-off command with
+``signoff/nemours_bc_eco1.toml`` (the patched RTL's netlist for ``equiv``,
+ECO 1's bench, and the frozen check of base layers, clock tree, ports, pins,
+pin order and outline against release 1.4's final DEF), then the start
+fault, the benches told apart, the vectors' check, the lane, clock, path,
+scan and scan-hop checks on ECO 1's layout, ECO 1's views with ``make
+check-views``, and ``make eco1-report``: the mask layers changed against
+release 1.4's GDS, the worst paths through the spares in use, and the
+spares used by kind and island.
+
