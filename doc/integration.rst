@@ -369,5 +369,5 @@ netlist, map them onto free spares (``scripts/eco_patch.py``), rewire in
 metal and route the changed nets. A flip-flop that the change needs is a
 spare DFFHQNx1 whose CLK is joined to the nearest ``clk`` leaf net; the
 frozen check then lists it as an added sink of the clock tree, which that
-ECO's configuration must name. ECO 1 used 52 of the 672 spare gates and no
+ECO's configuration must name. ECO 1 used 64 of the 672 spare gates (18 of them buffers) and no
 flip-flop; the spares left free, by island, are in ECO 1's report.

@@ -845,3 +845,41 @@ clock buffer beside the same macro edge (a3: the line buffer's clock feed
 at (121.0, 91.0) um) or to the other rail. Release 1.4 keeps release 1.3's
 grid, and the miss is listed in ``signoff/pending``; the limit is 3%.
 
+7.5 Record-8
+------------
+
+record-8 is ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of
+commit 4815a30, with the margins of section 7.3 (67 minutes for the
+command)::
+
+    SIGNOFF PASS nemours_bc: 28 passed; not applicable: frozen, antenna,
+        rebuilt, levels, faults, record
+
+Every project check after it passed and failed on its planted fault. Its
+figures, against record-5 (release 1.3), are given in the following table.
+
+==================================  ==============  ==============
+Figure                              record-5        record-8
+==================================  ==============  ==============
+setup at SS, func                   +34.8 ps        +34.2 ps
+hold at FF                          +11.3 ps        +7.6 ps
+setup at SS, shift                  +4.25 ns        +4.18 ns
+accumulate loop, least              34.2 / 428.3    30.9 / 419.9
+(SS / FF, ps)                       (lanes 17, 20)  (lanes 6, 31)
+hold buffers                        1,547           1,261
+placed cells                        48,216          48,475
+cell area, um2                      7,738.6         7,789.9
+power at TT, mW                     52.84           52.72
+clock power at TT, mW               4.94            4.82
+IR drop, worst rail                 0.83% (VSS)     0.97% (VDD)
+SLVT share                          6.2%            6.1%
+ports of the views, worst           1.11 ps         1.88 ps
+==================================  ==============  ==============
+
+``make stage-slack`` on record-8 gives the rule's margins as ECO 5.0,
+routing 15.6 and tree 11.9 ps for hold (set 4.1, 14.7 and 15): the ECO's
+worst loss to sign-off rose from 4.1 to 5.0 ps, the 99.9th percentile
+loss from global routing stayed at 10.6 ps and that from the tree rose
+from 6.4 to 6.9 ps. The ECO stage had
+nothing to repair (9.5 ps in its own view), and sign-off read 7.6 ps.
+

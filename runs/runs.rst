@@ -29,6 +29,11 @@ record-4        ae7b65d  whole sign-off       +43.2     0      +17.3    0       
 release-4       a0d24cd  whole sign-off       +43.2     0      +17.3    0         0          8,193
 record-5        23a0b84  whole sign-off       +34.8     0      +11.3    0         0          7,739
 release-5       556af2e  whole sign-off       +34.8     0      +11.3    0         0          7,739
+record-6        da5719a  whole sign-off       +34.8     0      +7.6     0         0          7,789
+record-8        4815a30  whole sign-off       +34.2     0      +7.6     0         0          7,790
+release-6       42bb886  whole sign-off       @R6@
+record-9        0d5e9a5  whole sign-off (ECO)  @R9@
+release-7       @R7C@  whole sign-off (ECO)  @R7@
 ==============  =======  ===================  ========  =====  =======  ========  =========  ==========
 
 place-1 ran on the RTL before commit fcb561d; its WNS comes from the flow's
@@ -78,6 +83,34 @@ record-5: ``make final`` gave a final DEF identical to record-4's, and the
 sign-off command run with ``--only slack,electrical`` on it passed both,
 with setup +43.2 ps at SS and hold +17.3 ps at FF as in release-4. No whole
 run was made on it.
+
+Release 1.3 was rebuilt from a clean checkout of its commit (556af2e)
+before release 1.4's runs: ``make final`` gave a final DEF identical to
+record-5's in 2 min 19 s, and the sign-off command run with ``--only
+slack,electrical`` on it passed both, with setup +34.8 ps at SS and hold
++11.3 ps at FF as in release-5. No whole run was made on it.
+record-6 is ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of
+release 1.4's first layout with spare cells (commit da5719a, 68 minutes
+for the command): SIGNOFF PASS with 27 checks passed; ``lock`` was not
+applicable, since the checkout stood where the locked copies could not be
+found. The project checks stopped at the path report, which had no kind
+for the spare cells (fixed in 8386519); the scan shift, scan hops,
+four-state check and spare report were then run on its build and passed.
+Its own measurement set the routing and ECO hold margins of record-8
+(``closure.rst``, section 7.3), and its IR drop of 0.89% led to the three
+tries of section 7.4.
+record-7 is ``make eco1-signoff ECO1_SIGNOFF_ARGS=--record`` on a clean
+checkout of 4814d64, stopped after the command: ``electrical`` failed on
+12 spare pins over the slew limit (0.545 ns at SS against 0.32), the power
+run read release 1.4's vectors, and the project checks on ECO 1's folder
+began the base flow there again. The fixes are commits 23c9bf6, 4815a30,
+34bd5f3 and 0d5e9a5.
+record-8 is ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of
+release 1.4 with the margins of section 7.3 (commit 4815a30, 67 minutes for
+the command): SIGNOFF PASS with 28 checks passed, ``lock`` among them, and
+every project check passed and failed on its planted fault. IR drop 0.97%
+stands in ``signoff/pending`` against release 1.3's 0.83%.
+@MORE@
 
 2. Records
 ==========
