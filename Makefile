@@ -420,7 +420,8 @@ check-lanes: $(BUILD)/final.odb
 PATH_REPORTS := build/path_report
 TIMING_PARTS := setup_func setup_shift hold_func hold_shift
 PATH_RUN      = DB=$(BUILD)/final.odb SPEF=$(BUILD)/final.spef $(PNR) $(PNR_ARGS) scripts/path_report.tcl
-CELL_RUN      = SECTION=cells SYNTH_NETLIST=$(BUILD)/1_synth.v $(PNR) $(PNR_ARGS) scripts/path_report.tcl
+CELL_SYNTH   ?= $(BUILD)/1_synth.v
+CELL_RUN      = SECTION=cells SYNTH_NETLIST=$(CELL_SYNTH) $(PNR) $(PNR_ARGS) scripts/path_report.tcl
 
 path-report: $(BUILD)/final.odb
 	@mkdir -p $(PATH_REPORTS)

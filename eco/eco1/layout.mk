@@ -108,7 +108,8 @@ eco1-start-record: $(ECO1_BASE)/final.def
 ECO1_SIGNOFF_ARGS ?=
 ECO1_AS_BUILD = $(MAKE) --no-print-directory FLOW_HELD=1 BUILD=$(ECO1_BUILD) ECO1_BASE=$(ECO1_BASE) VIEWS=$(ECO1_BUILD)/views \
                 VIEW_CHECK=$(ECO1_BUILD)/check_views CONE_CHECK=$(ECO1_BUILD)/check_input_cones LANE_LOGS=$(ECO1_BUILD)/lanes \
-                SCAN_DIR=$(ECO1_BUILD)/scan SCAN_HOPS=$(ECO1_BUILD)/scan_hops PATH_REPORTS=$(ECO1_BUILD)/path_report
+                SCAN_HOPS=$(ECO1_BUILD)/scan_hops PATH_REPORTS=$(ECO1_BUILD)/path_report \
+                CELL_SYNTH=$(ECO1_BASE)/1_synth.v
 
 ifndef FLOW_HELD
 $(ECO1_BUILD)/8_cts_chains.txt: $(ECO1_BASE)/8_cts_chains.txt
