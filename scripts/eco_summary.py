@@ -58,6 +58,15 @@ def read_connections(path):
                     problems.append(f"{spare} is given twice in {path}")
                 mapped[spare] = (gate, cell, float(match.group(6)))
                 continue
+            # A spare buffer put in for long loads
+            match = re.match(r"eco_patch: \d+ loads of (\S+) beyond .* behind (spare_\S+) at \(([-\d.]+), ([-\d.]+)\)", line)
+            if match:
+                spare = match.group(2)
+                if spare in mapped:
+                    problems.append(f"{spare} is given twice in {path}")
+                kind = SPARE.match(spare)
+                mapped[spare] = ("buffer of " + match.group(1), kind.group(2).replace("bufx", "BUFx") if kind else "BUF", 0.0)
+                continue
             match = re.match(r"eco_patch: spares used by kind: (.*)", line)
             if match:
                 counted = {kind: int(number) for kind, number in
