@@ -348,7 +348,8 @@ the revision it reads; the base calls and every other field are the same.
 routed database, and ``make eco1-views`` builds its views in
 ``build/eco1/views`` and checks them as section 8 describes. The abstract,
 pins and timing arcs are checked again rather than taken over, since the
-routes of 131 nets changed.
+routes of 146 nets changed. In record-9 every port of the views agreed with
+the routed layout within 1.87 ps, as release 1.4's within 1.88 ps.
 
 9.3 Spare cells
 ---------------

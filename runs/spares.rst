@@ -11,8 +11,9 @@ a 28 um grid over the standard-cell rows and 4 where a placed cell was left
 more than 20 um from an island. An island holds 13 RVT cells and a TIELOx1
 that ties every input low, the flip-flop's CLK among them. Its outputs are
 open. The figures below come from ``make spare-report`` on record-6's
-layout (commit da5719a; the final DEF is the trial's of ``closure.rst``,
-section 7, byte for byte).
+layout (commit da5719a; the final DEF is trial s4's of ``closure.rst``,
+section 7.2, byte for byte). On record-8's layout, release 1.4's, the
+report gave the same figures by kind, and 3,192 cells for ``spare_020``.
 
 1. Islands
 ==========

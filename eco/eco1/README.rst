@@ -260,3 +260,39 @@ check-views``, and ``make eco1-report``: the mask layers changed against
 release 1.4's GDS, the worst paths through the spares in use, and the
 spares used by kind and island.
 
+7. Results
+==========
+
+On release 1.4's layout (record-8), ``make eco1`` took 2 min 49 s from the
+patched RTL's synthesis to the GDS. 31 registers change their function;
+20 of them (``u_decoder.s4_margin[20:1]``) only move to the net of the bit
+below, and the other 11 (``s4_margin[0]``, ``apb_pslverr`` and nine
+``apb_prdata`` bits) take 46 spare gates and 18 spare buffers in 16 islands:
+
+========  =====
+Kind      Used
+========  =====
+AOI21x1   12
+INVx1     13
+NAND2x1   8
+NOR2x1    7
+OAI21x1   4
+XOR2x1    1
+XNOR2x1   1
+BUFx2     9
+BUFx4     9
+========  =====
+
+record-9 (``make eco1-signoff ECO1_SIGNOFF_ARGS=--record`` on a clean
+checkout of 0d5e9a5) gave SIGNOFF PASS with 29 checks passed: the frozen
+check counted 0 cells added, removed, resized or moved against release
+1.4's final DEF and 146 nets rerouted; equivalence with the patched RTL's
+netlist was proved; setup +34.2 ps at SS and hold +7.6 ps at FF as in
+release 1.4. ``make eco1-report`` found the mask layers M2 to M7 and V1 to
+V6 changed and nothing below; the worst setup path through the patch at SS
+has +288.0 ps (the APB read data, across the ``clk`` to ``pclk`` bound) and
+the worst hold path at FF +46.3 ps (``s4_margin[0]``), in both modes.
+Three spare buffers lie only on the ``clk`` to ``pclk`` paths, whose hold
+is not timed. ``runs/closure.rst``, section 7.6, gives the run and the two
+tries before it.
+
