@@ -32,7 +32,7 @@ release-5       556af2e  whole sign-off       +34.8     0      +11.3    0       
 record-6        da5719a  whole sign-off       +34.8     0      +7.6     0         0          7,789
 record-8        4815a30  whole sign-off       +34.2     0      +7.6     0         0          7,790
 release-6       42bb886  whole sign-off       @R6@
-record-9        0d5e9a5  whole sign-off (ECO)  @R9@
+record-9        0d5e9a5  whole sign-off, ECO  +34.2     0      +7.6     0         0          7,790
 release-7       @R7C@  whole sign-off (ECO)  @R7@
 ==============  =======  ===================  ========  =====  =======  ========  =========  ==========
 
@@ -90,7 +90,7 @@ record-5's in 2 min 19 s, and the sign-off command run with ``--only
 slack,electrical`` on it passed both, with setup +34.8 ps at SS and hold
 +11.3 ps at FF as in release-5. No whole run was made on it.
 record-6 is ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of
-release 1.4's first layout with spare cells (commit da5719a, 68 minutes
+release 1.4's first layout with spare cells (commit da5719a, 61 minutes
 for the command): SIGNOFF PASS with 27 checks passed; ``lock`` was not
 applicable, since the checkout stood where the locked copies could not be
 found. The project checks stopped at the path report, which had no kind
@@ -110,6 +110,16 @@ release 1.4 with the margins of section 7.3 (commit 4815a30, 67 minutes for
 the command): SIGNOFF PASS with 28 checks passed, ``lock`` among them, and
 every project check passed and failed on its planted fault. IR drop 0.97%
 stands in ``signoff/pending`` against release 1.3's 0.83%.
+record-9 is ``make eco1-signoff ECO1_SIGNOFF_ARGS=--record`` on a clean
+checkout of commit 0d5e9a5, ECO 1 on record-8's layout (67 minutes for the
+command): SIGNOFF PASS ``nemours_bc_eco1`` with 29 checks passed, ``frozen``
+among them (0 cells added, removed, resized or moved; 146 nets rerouted).
+The start fault, the benches told apart, the vectors' check, the lane and
+clock checks and ``make eco1-views`` (231 ports within 1.87 ps) passed; the
+path report stopped on cells counted against the patched RTL's netlist and
+the ECO report on its spare buffers (fixed in 7dee8db and 27bd2b8; the
+path report, scan shift, scan hops and ECO report then passed on its
+build).
 @MORE@
 
 2. Records

@@ -75,44 +75,28 @@ def read_liberty(paths):
     return cells
 
 
-def python_expression(function):
-    tokens = re.findall(r"[A-Za-z_]\w*|[()!*+^&|']|\S", function)
+def translate(function, name, constant):
+    """A Liberty function in Python or Verilog operators, with each pin
+    written by name() and each constant by constant()."""
     out = []
-    for token in tokens:
+    for token in re.findall(r"[A-Za-z_]\w*|[()!*+^&|']|\S", function):
         if re.match(r"[A-Za-z_]", token):
-            out.append(f"v[{token!r}]")
-        elif token in "*&":
-            out.append("&")
-        elif token in "+|":
-            out.append("|")
-        elif token == "!":
-            out.append("~")
-        elif token in "^()":
-            out.append(token)
+            out.append(name(token))
+        elif token in "*&+|!^()":
+            out.append({"*": "&", "+": "|", "!": "~"}.get(token, token))
         elif token in ("0", "1"):
-            out.append("0" if token == "0" else "-1")
+            out.append(constant(token))
         else:
             raise ValueError(f"eco_patch: cannot read the function '{function}'")
     return " ".join(out)
 
 
+def python_expression(function):
+    return translate(function, lambda pin: f"v[{pin!r}]", lambda bit: "0" if bit == "0" else "-1")
+
+
 def verilog_expression(function, names):
-    tokens = re.findall(r"[A-Za-z_]\w*|[()!*+^&|']|\S", function)
-    out = []
-    for token in tokens:
-        if re.match(r"[A-Za-z_]", token):
-            out.append(names[token])
-        elif token in "*&":
-            out.append("&")
-        elif token in "+|":
-            out.append("|")
-        elif token == "!":
-            out.append("~")
-        elif token in "^()":
-            out.append(token)
-        elif token in ("0", "1"):
-            out.append("1'b" + token)
-    return " ".join(out)
+    return translate(function, lambda pin: names[pin], lambda bit: "1'b" + bit)
 
 
 # -----------------------------------------------------------------------------
