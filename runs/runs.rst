@@ -33,7 +33,7 @@ record-6        da5719a  whole sign-off       +34.8     0      +7.6     0       
 record-8        4815a30  whole sign-off       +34.2     0      +7.6     0         0          7,790
 release-6       42bb886  whole sign-off       +34.2     0      +7.6     0         0          7,790
 record-9        0d5e9a5  whole sign-off, ECO  +34.2     0      +7.6     0         0          7,790
-release-7       8ab6110  whole sign-off, ECO  not ended
+release-7       8ab6110  whole sign-off, ECO  +34.2     0      +7.6     0         0          7,790
 ==============  =======  ===================  ========  =====  =======  ========  =========  ==========
 
 place-1 ran on the RTL before commit fcb561d; its WNS comes from the flow's
@@ -127,10 +127,13 @@ identical to record-8's, and every project check passed and failed on its
 planted fault, ``check-views`` (231 ports within 1.88 ps) and the spare
 report among them.
 release-7 is ``make eco1-signoff ECO1_SIGNOFF_ARGS=--release`` on a clean
-checkout of 8ab6110, started after release-6; it predates the fixes of
-ECO 1's path report and ECO report (7dee8db, 27bd2b8) and had not ended
-when this table was written. ECO 1's release run is to be made again on a
-later commit.
+checkout of 8ab6110, started after release-6: SIGNOFF PASS
+``nemours_bc_eco1`` with 30 checks passed, ``record`` and ``frozen`` among
+them (54 minutes for the command), on an ECO final DEF identical to
+record-9's; setup +34.2 ps, hold +7.6 ps, 146 nets rerouted. It predates the fixes of ECO 1's path
+report and ECO report (7dee8db, 27bd2b8), and its project checks had not
+ended when this table was written. ECO 1's release run is to be made again
+on a later commit.
 CI (``.ci/run``, which runs ``make ci``) on a clean clone of 7dee8db with
 ``env -i``, an empty HOME and ``SIGNOFF_J=4``, beside release-6 and
 release-7: 13 passed, 0 failed (ECO 1's short bench among them) in 21 min
