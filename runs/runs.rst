@@ -34,6 +34,7 @@ record-8        4815a30  whole sign-off       +34.2     0      +7.6     0       
 release-6       42bb886  whole sign-off       +34.2     0      +7.6     0         0          7,790
 record-9        0d5e9a5  whole sign-off, ECO  +34.2     0      +7.6     0         0          7,790
 release-7       8ab6110  whole sign-off, ECO  +34.2     0      +7.6     0         0          7,790
+release-8       cc0ff34  whole sign-off, ECO  +34.2     0      +7.6     0         0          7,790
 ==============  =======  ===================  ========  =====  =======  ========  =========  ==========
 
 place-1 ran on the RTL before commit fcb561d; its WNS comes from the flow's
@@ -132,12 +133,28 @@ checkout of 8ab6110, started after release-6: SIGNOFF PASS
 them (54 minutes for the command), on an ECO final DEF identical to
 record-9's; setup +34.2 ps, hold +7.6 ps, 146 nets rerouted. It predates the fixes of ECO 1's path
 report and ECO report (7dee8db, 27bd2b8), and its project checks had not
-ended when this table was written. ECO 1's release run is to be made again
-on a later commit.
+ended when this table was written. ECO 1's release run was made again as
+release-8.
+release-8 is ``make eco1-signoff ECO1_SIGNOFF_ARGS=--release`` on a clean
+checkout of cc0ff34 (tag ``v1.4.1``; 58 minutes from synthesis through the
+project checks, 47 of them in the command): release 1.4's layout rebuilt
+and checked to be release 1.4's final database (DEF sha256 973e1fe3...),
+the ECO's final DEF identical to record-9's (sha256 f67210e9...), SIGNOFF
+PASS ``nemours_bc_eco1`` with 30 checks passed, ``record``, ``lock`` and
+``frozen`` among them; setup +34.2 ps at SS, hold +7.6 ps at FF, power
+52.73 mW. Every project check passed and failed on its planted fault: the
+start check, the benches told apart, the vectors' check, lanes (30.9 ps at
+SS, lane 6; 419.9 ps at FF, lane 31), clock report, path report (1,261
+hold buffers), scan shift, scan hops, ``make eco1-views`` (231 ports
+within 1.87 ps) and the ECO report (64 spares in 16 islands; layers M2 to
+M7 and V1 to V6; worst paths through the patch +288.0 ps setup at SS, +46.3
+ps hold at FF).
 CI (``.ci/run``, which runs ``make ci``) on a clean clone of 7dee8db with
 ``env -i``, an empty HOME and ``SIGNOFF_J=4``, beside release-6 and
 release-7: 13 passed, 0 failed (ECO 1's short bench among them) in 21 min
 12 s.
+CI on a clean clone of cc0ff34 the same way, beside release-8: 13 passed,
+0 failed in 15 min 51 s.
 
 2. Records
 ==========
