@@ -258,7 +258,7 @@ module nbc_ctc_decoder (
   end
 
   assign margin = 21'(({s3_best_value[23], s3_best_value}
-                     - {s3_second_value[23], s3_second_value}) >> 4);
+                     - {s3_second_value[23], s3_second_value}) >> 3);
 
   always_ff @(posedge clk) begin
     s4_best   <= s3_best;

@@ -2,7 +2,9 @@
 // nemours_bc.sv: Nemours-BC basecaller engine, top level
 // =============================================================================
 
-module nemours_bc (
+module nemours_bc #(
+  parameter logic [31:0] ID_VALUE = 32'h4E42_1500
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        pclk,
@@ -188,7 +190,9 @@ module nemours_bc (
 
   assign engine_stopped = ~enable & sequencer_idle & ~frontend_busy;
 
-  nbc_apb_regs u_apb_regs (
+  nbc_apb_regs #(
+    .ID_VALUE(ID_VALUE)
+  ) u_apb_regs (
     .pclk           (pclk),
     .prst           (prst),
     .clk            (clk),
