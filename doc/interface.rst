@@ -151,10 +151,8 @@ Bits           Field
 [31:30]        0
 =============  ========================================================
 
-The quality is the margin of the largest logit over the second, divided by 16
-in release 1.4 and by 8 in ECO 1 (release 1.4.1), and saturates at 255
-(Nemours-BC design specification, section 2.5). The other fields are the
-same in both.
+The quality is the margin of the largest logit over the second, divided by 8,
+and saturates at 255 (Nemours-BC design specification, section 2.5).
 
 3.2 Order
 ---------
@@ -190,24 +188,36 @@ Address          Name      Type  Function
 0x0000-0x9FFF    WINDOW    RW    memory image (section 4.4)
 0xC000           CTRL      RW    bit 0 ENABLE, reset 0; bits 31:1 read 0
 0xC004           STATUS    RO    bit 0 STOPPED, bit 1 CORE_RESET
-0xC008           ID        RO    identification, ECO 1 only (release 1.4.1)
+0xC008           ID        RO    identification, reads 0x4E421500
 other            \-        \-    PSLVERR, no effect, PRDATA 0
 ===============  ========  ====  ===============================================
 
 A write to STATUS ends with PSLVERR and has no effect.
 
-ECO 1 adds the ID register, which reads 0x4E421401. A write to it ends with
-PSLVERR and has no effect. Release 1.4 answers 0xC008 as an unmapped
-address, with PSLVERR. The fields of ID are given in the
-following table.
+A write to ID ends with PSLVERR and has no effect. The fields of ID are
+given in the following table.
 
 =======  ===============  ==============================
 Bits     Field            Value
 =======  ===============  ==============================
 [31:16]  design code      0x4E42
-[15:8]   base release     0x14 (release 1.4)
-[7:0]    metal revision   0x01 in ECO 1
+[15:8]   base release     0x15 (release 1.5)
+[7:0]    metal revision   0x00
 =======  ===============  ==============================
+
+Software tells the releases apart by a read of 0xC008, as the following
+table shows. Release 1.4 has no ID register and divides the margin by 16,
+and ECO 1 (release 1.4.1, a metal change of release 1.4) reads 0x4E421401
+and divides by 8 as release 1.5 does. The other registers and the window
+behave alike in all three.
+
+=============  =====================  ================
+Release        Read of 0xC008         Quality divisor
+=============  =====================  ================
+1.4            PSLVERR, PRDATA 0      16
+1.4.1 (ECO 1)  0x4E421401             8
+1.5            0x4E421500             8
+=============  =====================  ================
 
 4.3 Status and control
 ----------------------

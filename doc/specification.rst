@@ -118,16 +118,16 @@ Class 0 is the CTC blank and classes 1 to 4 are the bases A, C, G and T::
 
 For each timestep, ``best`` is the lowest index whose logit equals the
 largest, ``second`` is the largest of the other four logits, and the quality
-is ``q = min(255, floor((L[best] - second) / 16))``, with the difference taken
-at 25 bits. A base is sent when ``best`` is not 0 and differs from the
-``best`` of the previous timestep. At the start of every chunk the previous
-``best`` is taken as 0, so repeats never collapse across chunks.
+is ``q = min(255, floor((L[best] - second) / 8))``, with the difference taken
+at 25 bits, so the quality saturates at 255 from a margin of 2,040. A base
+is sent when ``best`` is not 0 and differs from the ``best`` of the previous
+timestep. At the start of every chunk the previous ``best`` is taken as 0, so
+repeats never collapse across chunks.
 
-In ECO 1 (release 1.4.1) the quality is
-``q = min(255, floor((L[best] - second) / 8))``, with the difference still
-taken at 25 bits, so it reaches 255 from a margin of 2,040 instead of 4,080.
-Every other field and the order of the base-call stream are those of release
-1.4.
+Release 1.4 divides the margin by 16 and saturates from 4,080. ECO 1
+(release 1.4.1) brought the division by 8 to release 1.4's silicon, and
+release 1.5 takes it into the design. The three are told apart by the ID
+register (Nemours-BC interface specification, section 4.2).
 
 3. Memory image
 ===============
