@@ -690,7 +690,7 @@ ci:
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_ARGS ?=
 
-signoff: final views
+signoff: final views release-1.4-layout
 	@status=0; \
 	$(SIGNOFF) run signoff/nemours_bc.toml -j $(SIGNOFF_J) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory check-lanes check-clocks path-report scan-sim scan-hops xcheck spare-report || status=1; \
@@ -704,3 +704,4 @@ include eco/eco1/function.mk
 include eco/eco1/layout.mk
 include scripts/spare_report.mk
 include eco/eco1/report.mk
+include scripts/releases.mk

@@ -20,3 +20,13 @@ gds   = "build/nemours_bc/final.gds"
 # The workload run loads the image at the real APB period for this check
 [power]
 workload = "+test=workload"
+
+# ---------------------------------------------------------------------------
+# Boundary of release 1.4
+# ---------------------------------------------------------------------------
+# The chip's top level takes release 1.5 in place of release 1.4 unchanged.
+# The start is release 1.4's final DEF, rebuilt from its commit by make.
+[frozen]
+start  = "build/releases/1.4/build/nemours_bc/final.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.5 keeps release 1.4's outline, pins and pin order, so that the top level is unchanged"
