@@ -51,7 +51,7 @@ $(BUILD)/1_synth.md5: $(RTL_FILES) $(SYNTH_SCRIPT) $(FUNC_SDC) FORCE
 $(BUILD)/1_synth.v: $(BUILD)/1_synth.md5
 	$(call run,$(SYNTH) $(SYNTH_SCRIPT) $(DESIGN) $(BUILD) $(FUNC_SDC) $(RTL_FILES),1_synth)
 
-$(BUILD)/2_floorplan.md5: $(BUILD)/1_synth.v flow/floorplan.tcl $(SETTINGS) $(FUNC_SDC) FORCE
+$(BUILD)/2_floorplan.md5: $(BUILD)/1_synth.v flow/floorplan.tcl flow/pins_release_1_4.tcl $(SETTINGS) $(FUNC_SDC) FORCE
 	$(call stamp,$(PNR) $(PNR_ARGS))
 $(BUILD)/2_floorplan.odb: $(BUILD)/2_floorplan.md5
 	$(call run,$(PNR) $(PNR_ARGS) flow/floorplan.tcl,2_floorplan)

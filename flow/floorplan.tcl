@@ -203,17 +203,6 @@ foreach port $sample_ports {
     set y [expr {$y + $step}]
 }
 
-# Base calls on the south edge, west of the banks
-set call_ports [get_ports {m_axis_*}]
-set_io_pin_constraint -pin_names $call_ports -region bottom:[expr {$core_lx + 5.0}]-[expr {$south_west - 20.0}]
-
-# Clock and core reset at the height of the joint, APB above, scan enables below
-set_io_pin_constraint -pin_names [get_ports {clk rst_n}] -region left:[expr {$notch_y - 3.0}]-[expr {$notch_y + 3.0}]
-set_io_pin_constraint -pin_names [get_ports {pclk presetn apb_* scan_in[15] scan_out[15]}] \
-    -region left:[expr {$notch_y + 8.0}]-[expr {$core_uy - 5.0}]
-set_io_pin_constraint -pin_names [get_ports {scan_en scan_mode}] \
-    -region left:[expr {$core_ly + 5.0}]-[expr {$notch_y - 8.0}]
-
 # The core chains are stitched in bands from south to north: each enters and
 # leaves at its band's height, clear of the clock pin
 set low  [expr {$core_ly + 5.0}]
@@ -228,8 +217,15 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
     place_pin -pin_name "scan_out\[$chain\]" -layer $hor_pin_layer -location [list 0 [expr {$y + 0.5}]] -force_to_die_boundary
 }
 
-place_pins -hor_layers $hor_pin_layer -ver_layers $ver_pin_layer -min_distance 2 -min_distance_in_tracks \
-    -exclude top:* -exclude right:*
+# Base calls on the south edge west of the banks, clock and core reset at
+# the height of the joint, APB above and the scan enables below. These pins
+# stand where release 1.4's pin placer put them, because the chip's top level
+# holds release 1.4's pins and the placer's order follows the netlist.
+source $held_pin_table
+foreach pin $held_pins {
+    lassign $pin port layer x y width height
+    place_pin -pin_name $port -layer $layer -location [list $x $y] -pin_size [list $width $height]
+}
 
 #------------------------------------------------------------------------------
 # Taps and result

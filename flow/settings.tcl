@@ -58,6 +58,7 @@ set pin_channel        20.0
 set tap_cell           TAPCELL_ASAP7_75t_R
 set tap_distance       25.0
 set hor_pin_layer      M4
+set held_pin_table     flow/pins_release_1_4.tcl
 set ver_pin_layer      M5
 
 # Sample pins on the notch edge, as shares of the height (130 and 176 um of 260)

@@ -15,7 +15,7 @@ RELEASE_1_4_SHA  := 973e1fe3d21ceec310d92e83e58411abc9082e1d7ce1379d7f0ee6256a2c
 RELEASE_1_4_1    := cc0ff34
 RELEASE_1_4_1_SHA := f67210e9f79d83f4de1b5892e40bfea0de274aeecc1ebf10bce21e266152551b
 
-.PHONY: release-1.4-layout release-1.4 release-1.4.1 releases
+.PHONY: pin-table release-1.4-layout release-1.4 release-1.4.1 releases
 
 define release_export
 	@git cat-file -e $(1)^{commit} 2>/dev/null || { echo "$(2): commit $(1) is not in this checkout"; exit 1; }
@@ -51,3 +51,10 @@ release-1.4.1:
 	cd $(RELEASES)/1.4.1 && $(SIGNOFF) run signoff/nemours_bc_eco1.toml --only $(RELEASE_CHECKS) --out build/signoff_checks -j $(SIGNOFF_J)
 
 releases: release-1.4 release-1.4.1
+
+# The pins that the chip's top level holds: those that release 1.4's pin
+# placer put, at its places. The floorplan places the rest by rule.
+HELD_PORTS := m_axis_* clk rst_n pclk presetn apb_* scan_en scan_mode scan_in[15] scan_out[15]
+
+pin-table: release-1.4-layout
+	python3 scripts/pin_table.py $(RELEASE_1_4_DEF) --release 1.4 --out flow/pins_release_1_4.tcl --ports $(foreach port,$(HELD_PORTS),'$(port)')
