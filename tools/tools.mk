@@ -31,5 +31,8 @@ SIM_NETLIST  := -nospecify
 #------------------------------------------------------------------------------
 # Equivalence
 #------------------------------------------------------------------------------
-EQUIV        := tools/eqcheck.sh
-EQUIV_WALL_S := 3600
+EQUIV         := tools/eqcheck.sh
+EQUIV_WALL_S  := 3600
+
+# Released netlist against the RTL, with top parameters and a planted fault
+EQUIV_SILICON := tools/eqcheck_silicon.sh
