@@ -705,3 +705,4 @@ include eco/eco1/layout.mk
 include scripts/spare_report.mk
 include eco/eco1/report.mk
 include scripts/releases.mk
+include scripts/silicon_equiv.mk
