@@ -20,7 +20,11 @@ runs, assertions and sign-off checks in the whole sign-off run record-2, the
 project checks that ``make signoff`` runs after it, and ``make check-model``
 and ``signoff --early`` in CI. Rows T1 to T4 passed theirs on commit
 ae7b65d: the bench runs and sign-off checks of the whole run record-4, and
-``make check-views`` after it. No row is open.
+``make check-views`` after it. Rows R14 and R15 come from a reading of the
+plan for release 1.5 and the faster grade after it, from the side of
+limits, resets and mode changes and of the budgets. R14 is covered by the
+runs that its row names. R15 stays open until the faster grade has its own
+release, lock and bench.
 
 2. Findings
 ===========
@@ -213,3 +217,29 @@ the testbench page (Nemours-BC testbench).
      - medium
      - The bench models the slice and lands with it.
      - every bench run in the sign-off command
+   * - R14
+     - The RTL, testbench and cases of release 1.4 were locked beside the
+       limits. The first landing that changes the quality divisor or the
+       expected beats fails the lock check in CI and in ``make signoff``, so
+       release 1.5 could never sign off, and after a lock of release 1.5's
+       files releases 1.4 and 1.4.1 fail the lock at their own commits.
+     - high
+     - Only the limits stay locked while release 1.5 is built, and its RTL,
+       testbench and cases are locked once it signs off. Releases 1.4 and
+       1.4.1 are rebuilt from their commits, and their final DEFs and the
+       sign-off's slack and electrical checks are compared with their
+       records. A full sign-off of an older release restores that release's
+       lock for the time of the change.
+     - lock check in ``make ci`` and ``make signoff``; ``make release-1.4``
+       and ``make release-1.4.1``
+   * - R15
+     - A 1.2 GHz grade that needs a sixth weight-path stage either fails
+       release 1.5's lock or changes release 1.5's sources, and built from
+       release 1.5's RTL it reads 0x4E421500 although its base layers
+       differ, so software cannot tell the grades apart by the ID.
+     - medium
+     - The faster grade is a release of its own (2.0), with its own
+       base-layer code (0x20) in the ID and its own lock, and release 1.5 is
+       then built from its commit.
+     - open: the faster grade's bench (ID read) and lock do not exist yet;
+       the trial at 833.3 ps (``runs/closure.rst``, section 8) is no release
