@@ -706,3 +706,4 @@ include scripts/spare_report.mk
 include eco/eco1/report.mk
 include scripts/releases.mk
 include scripts/silicon_equiv.mk
+include flow/trial_1200.mk
