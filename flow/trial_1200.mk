@@ -15,7 +15,7 @@ TRIAL_1200_STAGES := 2_floorplan 3_pdn 4_scan_swap 5_gplace 5_spares 6_stitch 7_
 # Only the clk period changes. The uncertainties, derates and port budgets
 # stay in picoseconds, and the bounds that the SDC derives from the period
 # (rst_n, presetn and the clk-pclk crossings) follow it.
-$(TRIAL_1200_SDC): $(FUNC_SDC)
+$(TRIAL_1200_SDC): constraints/nemours_bc_func.sdc
 	@mkdir -p $(@D)
 	@sed 's/^set clk_period  937\.5$$/set clk_period  $(TRIAL_1200_PERIOD)/' $< > $@.new
 	@test "$$(diff $< $@.new | grep -c '^[<>]')" = 2 || { echo "trial-1200: the period line of $< was not changed alone"; exit 1; }
