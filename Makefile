@@ -16,7 +16,7 @@ CHECK_STAGE ?= 7_dplace
 
 export RESULT_DIR := $(BUILD)
 
-.PHONY: all synth floorplan pdn scan_swap gplace spares stitch place cts route eco final views check-views probe-model-arcs equiv check-floorplan check-scripts check-gplace check-lanes check-clocks path-report lane-table scan-hops power-sources image clean-flow FORCE
+.PHONY: all synth floorplan pdn scan_swap gplace spares stitch place cts route final views check-views probe-model-arcs equiv check-floorplan check-scripts check-gplace check-lanes check-clocks path-report lane-table scan-hops power-sources image clean-flow FORCE
 
 all: place
 
@@ -119,7 +119,6 @@ stitch:    $(BUILD)/6_stitch.odb
 place:     $(BUILD)/7_dplace.odb
 cts:       $(BUILD)/8_cts.odb
 route:     $(BUILD)/9_route.odb
-eco:       $(BUILD)/final.odb
 final:     $(BUILD)/final.def $(BUILD)/final.gds
 
 #------------------------------------------------------------------------------
@@ -672,7 +671,7 @@ check-depth: $(DEPTH_NETLIST)
 #------------------------------------------------------------------------------
 # Checks of every landing
 #------------------------------------------------------------------------------
-CI_STEPS := check-model function eco1-bench-short gplace early place check-floorplan check-scripts check-gplace xcheck bench-faults check-depth
+CI_STEPS := check-model function gplace early place check-floorplan check-scripts check-gplace xcheck bench-faults check-depth
 
 ci:
 	@passed=0; failed=0; \
@@ -693,17 +692,15 @@ SIGNOFF_ARGS ?=
 signoff: final views release-1.4-layout
 	@status=0; \
 	$(SIGNOFF) run signoff/nemours_bc.toml -j $(SIGNOFF_J) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory check-lanes check-clocks path-report scan-sim scan-hops xcheck spare-report || status=1; \
+	$(MAKE) --no-print-directory check-lanes check-clocks path-report scan-sim scan-hops xcheck spare-report eco-faults || status=1; \
 	$(MAKE) --no-print-directory check-scripts CHECK_STAGE=final || status=1; \
 	$(MAKE) --no-print-directory check-depth DEPTH_NETLIST=$(BUILD)/final.v || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
 	$(MAKE) --no-print-directory -j 3 stage-slack || status=1; \
 	exit $$status
 
-include eco/eco1/function.mk
-include eco/eco1/layout.mk
 include scripts/spare_report.mk
-include eco/eco1/report.mk
+include eco/eco.mk
 include scripts/releases.mk
 include scripts/silicon_equiv.mk
 include flow/trial_1200.mk

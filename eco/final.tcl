@@ -1,5 +1,5 @@
 #==============================================================================
-# final.tcl: ECO 1's layout, parasitics and timing
+# final.tcl: an ECO's layout, parasitics and timing
 #==============================================================================
 source flow/settings.tcl
 set eco_dir $result_dir

@@ -1,5 +1,5 @@
 #==============================================================================
-# route.tcl: detailed routes of ECO 1's nets
+# route.tcl: detailed routes of the nets that an ECO rewired
 #==============================================================================
 source flow/settings.tcl
 set eco_dir $result_dir

@@ -1,5 +1,5 @@
 #==============================================================================
-# fill.tcl: fill and supplies after ECO 1
+# fill.tcl: fill and supplies after an ECO
 #==============================================================================
 # No cell moved, so the base's fill stands; the stage checks that no gap
 # opened and joins the supplies again.

@@ -1,5 +1,5 @@
 #==============================================================================
-# patch.tcl: ECO 1's connections on the spare cells, and their global routes
+# patch.tcl: ECO connections on spare cells and their global routes
 #==============================================================================
 # Nothing is placed, sized or removed: pins move from net to net, and the
 # nets whose pins changed lose their wires and get new global routes.
