@@ -144,9 +144,9 @@ set gate_clock_buffer  BUFx4f_ASAP7_75t_L
 # here, setup 4.2). Setup stays at 12 ps here because at 5 ps global
 # routing came out at 7 ps, inside the 1% of the period that its repair
 # aims beyond the margin, and that repair swapped 5,558 cells' thresholds.
-# On record-6 (release 1.4's layout before these margins) the rule gave
-# 10.5 ps for hold here; 15 stays, above it, so that the tree's repair is
-# release 1.3's.
+# On r15b (release 1.5's layout before its own margins) the rule gave
+# 10.9 ps for hold here; 15 stays, above it, so that the tree's repair is
+# release 1.3's and 1.4's.
 set cts_setup_margin   12.0
 set cts_hold_margin    15.0
 
@@ -163,11 +163,11 @@ set clock_branches {
 # Routing
 #------------------------------------------------------------------------------
 set route_layer_adjustments {M2 0.50 M3 0.35 M4-M7 0.15}
-# Hold: the ECO's 4.1 ps and 10.6 ps of loss from global routing to the
-# routed layout, measured on record-6 (runs/closure.rst, section 7.3).
-# Setup: none, since the near paths gained 1.6 ps or more on the way.
+# Hold: the ECO's 4.0 ps and 8.7 ps of loss from global routing to the
+# routed layout, measured on r15b (runs/closure.rst, section 9.2).
+# Setup: none, since the near paths gained 2.8 ps or more on the way.
 set route_setup_margin  0.0
-set route_hold_margin   14.7
+set route_hold_margin   12.7
 set route_least_setup   -10.0
 set route_least_hold    -5.0
 set route_iterations    64
@@ -177,12 +177,12 @@ set fill_cells          {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_7
 #------------------------------------------------------------------------------
 # ECO
 #------------------------------------------------------------------------------
-# Each is the worst loss from the ECO's result to the sign-off: hold 4.1 ps
-# on record-6, setup none (the sign-off read the near paths 6.7 ps better).
+# Each is the worst loss from the ECO's result to the sign-off: hold 4.0 ps
+# on r15b, setup none (the sign-off read the near paths 4.5 ps better).
 # The lanes keep the 25 ps that the specification asks, and lost nothing on
 # the way.
 set eco_setup_margin    0.0
-set eco_hold_margin     4.1
+set eco_hold_margin     4.0
 set eco_lane_margin     25.0
 
 #------------------------------------------------------------------------------
