@@ -26,6 +26,20 @@ TIE_STEP = 6
 SPARSE_SHIFT = (-90, -70)
 SPARSE_GATE = (90, 110)
 
+QUALITY_T = 4
+QUALITY_STARTS = 40
+QUALITY_STEPS = 6000
+QUALITY_MOVE = 24
+LOW_MARGINS = [8, 15]
+HIGH_MARGINS = [2039, 2040, 2047, 2048, 3000]
+
+# One margin for each bit of the quality's saturation from bit 9 of the
+# margin over 8, and the largest margin that any weights and input give
+WIDE_MARGINS = [1 << 12, 1 << 13, 1 << 14, 1 << 15, 1 << 16, 1 << 17, 1 << 18, 1 << 19,
+                1 << 20, 1 << 21, 2138175]
+WIDE_BIAS = 32767
+WIDE_SCALE = 65535
+
 
 # Random numbers
 
@@ -370,6 +384,184 @@ def case_reset_after(model):
     return chunk_with_bases(rng, model, 2, 8, distinct(rng, 1)[0])
 
 
+# Quality case
+
+def base_margins(model, header, samples):
+    # Margins at the timesteps that send a base, G against T left out: those
+    # two classes differ in two channels only, so their margin moves in steps
+    # of the tie weight and stalls the search.
+    offset, scale = header
+    chunk = dict(tag=0, offset=offset, scale=scale, T=QUALITY_T, samples=samples)
+    trace = nbc.run_chunk(model, chunk)[1]
+    found = {}
+    previous = 0
+    for t, (logits, best) in enumerate(zip(trace["L"], trace["best"])):
+        if best != 0 and best != previous:
+            others = [k for k in range(nbc.CLASSES) if k != best]
+            runner = max(others, key=lambda k: (logits[k], -k))
+            if {best, runner} != {3, 4}:
+                found[t] = (logits[best] - logits[runner], best, runner)
+        previous = best
+    return found
+
+
+def distance(found, target):
+    return min([abs(margin - target) for margin, _, _ in found.values()] + [1 << 30])
+
+
+def start_trace(rng, model, target):
+    chosen = None
+    for _ in range(QUALITY_STARTS):
+        samples = raw_trace(rng, nbc.STRIDE * QUALITY_T, (1, 3))
+        header = normalization(samples)
+        cost = distance(base_margins(model, header, samples), target)
+        if chosen is None or cost < chosen[0]:
+            chosen = (cost, header, samples)
+    return chosen[1], chosen[2]
+
+
+def climb(rng, model, header, samples, target):
+    # Moves of one to three samples are kept when they bring some base's
+    # margin no further from the target, so plateaus are crossed.
+    cost = distance(base_margins(model, header, samples), target)
+    steps = 0
+    while cost:
+        steps += 1
+        if steps > QUALITY_STEPS:
+            sys.exit("gen_cases.py: no base with a margin of %d after %d steps"
+                     % (target, QUALITY_STEPS))
+        trial = list(samples)
+        for _ in range(rng.between(1, 3)):
+            n = rng.between(0, len(trial) - 1)
+            trial[n] = clamp(trial[n] + rng.between(-QUALITY_MOVE, QUALITY_MOVE), -32768, 32767)
+        trial_cost = distance(base_margins(model, header, trial), target)
+        if trial_cost <= cost:
+            cost, samples = trial_cost, trial
+    return samples, steps
+
+
+def quality_aims(model):
+    rng = Random("quality")
+    tags = distinct(rng, len(LOW_MARGINS) + len(HIGH_MARGINS))
+    found = []
+    for group in (LOW_MARGINS, HIGH_MARGINS):
+        header, samples = start_trace(rng, model, group[0])
+        for target in group:
+            samples, steps = climb(rng, model, header, samples, target)
+            found.append((target, header, samples, steps))
+
+    beats, aims = [], []
+    for tag, (target, header, samples, steps) in zip(tags, found):
+        chunk = [header_beat(tag, QUALITY_T, header[0], header[1])]
+        chunk += sample_beats(samples, tag)
+        chunk[-1][2] = 1
+        beats += chunk
+        margins = base_margins(model, header, samples)
+        t = min(t for t, (margin, _, _) in margins.items() if margin == target)
+        aims.append((tag, t, margins[t], steps))
+    return beats, aims
+
+
+def check_aims(model, beats, aims):
+    output = nbc.run_stream(model, [tuple(b) for b in beats])
+    sent = [(tdata & 0xFFFF, (tdata >> 24) & 7, (tdata >> 16) & 0xFF)
+            for tdata, last in output if not last]
+    for tag, _, (margin, best, _), _ in aims:
+        quality = min(255, margin >> 3)
+        if (tag, best, quality) not in sent:
+            sys.exit("gen_cases.py: chunk %04x sends no base %d of quality %d"
+                     % (tag, best, quality))
+
+
+def aim_table(aims):
+    lines = ["%-6s %-9s %-5s %-7s %-7s %-9s %s"
+             % ("tag", "timestep", "base", "runner", "margin", "quality", "steps")]
+    for tag, t, (margin, best, runner), steps in aims:
+        lines.append("%04x   %-9d %-5d %-7d %-7d %-9d %d"
+                     % (tag, t, best, runner, margin, min(255, margin >> 3), steps))
+    return lines
+
+
+# Wide margins
+
+def wide_model(model):
+    # Block 2's last pointwise layer and gates at their limits make Z, G and
+    # so every output Y of the block 127, whatever the input. The final layer
+    # then sets each margin exactly.
+    wide = json.loads(json.dumps(model))
+    block = wide["blocks"][nbc.BLOCKS - 1]
+    for key, value in (("bBp", WIDE_BIAS), ("sBp", WIDE_SCALE),
+                       ("bS2", WIDE_BIAS), ("sS2", WIDE_SCALE)):
+        block[key] = [value] * nbc.CHANNELS
+    return wide
+
+
+def wide_final_layer(wide, best, margin):
+    # Every other class, blank included, has weights of -128 and a bias of
+    # -32768, so all of them tie as runner-up. With Y at 127 the margin is
+    # the bias difference plus 127 times the sum of weight differences.
+    spread = max(0, -(-(margin - 65535) // 127))
+    rest = margin - 127 * spread
+    if spread > 255 * nbc.CHANNELS or not 0 <= rest <= 65535:
+        sys.exit("gen_cases.py: no final layer gives a margin of %d" % margin)
+    weights = [spread // nbc.CHANNELS + (c < spread % nbc.CHANNELS) - 128
+               for c in range(nbc.CHANNELS)]
+    wide["WF"] = [weights if k == best else [-128] * nbc.CHANNELS for k in range(nbc.CLASSES)]
+    wide["bF"] = [rest - 32768 if k == best else -32768 for k in range(nbc.CLASSES)]
+
+
+def row_writes(writes):
+    size = pack_image.WINDOW_WORDS
+    return [writes[n:n + size] for n in range(0, len(writes), size)]
+
+
+def wide_case(model):
+    # One chunk of T = 1 for each margin, its base cycling through A to T.
+    # Before each chunk the rows that differ from those written last are
+    # written whole, and the final layer's bias row always closes them.
+    rng = Random("wide")
+    tags = distinct(rng, len(WIDE_MARGINS))
+    wide = wide_model(model)
+    held = row_writes(pack_image.build_image(model)[0])
+    closing = pack_image.window_address(pack_image.PARAMETER_BANK, pack_image.FINAL_ROW, 7)
+    writes, beats, output, aims = [], [], [], []
+    for n, (tag, margin) in enumerate(zip(tags, WIDE_MARGINS)):
+        best = 1 + n % (nbc.CLASSES - 1)
+        wide_final_layer(wide, best, margin)
+        image, errors = pack_image.build_image(wide)
+        if errors:
+            sys.exit("gen_cases.py: the wide model does not pack: " + errors[0])
+        rows = row_writes(image)
+        changed = [row for row, old in zip(rows, held) if row != old]
+        if not changed or changed[-1][-1][0] != closing:
+            sys.exit("gen_cases.py: the writes before wide chunk %d do not end with the final "
+                     "layer's bias row" % n)
+        writes += [write for row in changed for write in row]
+        held = rows
+
+        chunk = chunk_with_bases(rng, wide, 1, 1, tag, dwell=(1, 3))
+        traces = []
+        sent = nbc.run_stream(wide, [tuple(b) for b in chunk], traces)
+        logits = traces[0]["L"][0]
+        second = max(logits[:best] + logits[best + 1:])
+        if any(y != 127 for y in traces[0]["Y2"][0]) or logits[best] - second != margin:
+            sys.exit("gen_cases.py: wide chunk %d misses its margin of %d" % (n, margin))
+        if sent != [nbc.base_beat(tag, best, min(255, margin >> 3)), nbc.last_beat(tag)]:
+            sys.exit("gen_cases.py: wide chunk %d does not send its base alone" % n)
+        beats += chunk
+        output += sent
+        aims.append((tag, best, margin, logits))
+    return writes, beats, output, aims
+
+
+def wide_table(aims):
+    lines = ["%-6s %-5s %-9s %-8s %s" % ("tag", "base", "margin", "quality", "logits")]
+    for tag, best, margin, logits in aims:
+        lines.append("%04x   %-5d %-9d %-8d %s"
+                     % (tag, best, margin, min(255, margin >> 3), " ".join(str(v) for v in logits)))
+    return lines
+
+
 CASES = [("workload", case_workload), ("t1", case_t1), ("t2", case_t2),
          ("t256", case_t256), ("random", case_random), ("framing", case_framing),
          ("reset_after", case_reset_after)]
@@ -436,9 +628,13 @@ def main():
         sys.exit("gen_cases.py: the made-up model does not pack: " + errors[0])
     write(os.path.join(cases, "image.hex"), pack_image.format_image(writes, COMMENT))
 
+    quality_beats, aims = quality_aims(model)
+    check_aims(model, quality_beats, aims)
+    made = [(name, [tuple(b) for b in make(model)]) for name, make in CASES]
+    made.append(("quality", [tuple(b) for b in quality_beats]))
+
     all_traces = []
-    for name, make in CASES:
-        beats = [tuple(b) for b in make(model)]
+    for name, beats in made:
         traces = []
         output = nbc.run_stream(model, beats, traces)
         all_traces += traces
@@ -449,8 +645,16 @@ def main():
               nbc.format_output_beats(output, COMMENT))
         if args.stats:
             print(decoder_figures(name, traces, len(beats), output))
+
+    writes, beats, output, wide = wide_case(model)
+    write(os.path.join(cases, "wide_image.hex"), pack_image.format_image(writes, COMMENT))
+    write(os.path.join(cases, "wide_chunk.hex"),
+          nbc.format_hex([nbc.encode_input_beat(*b) for b in beats], nbc.INPUT_DIGITS, COMMENT))
+    write(os.path.join(cases, "wide_expect.hex"), nbc.format_output_beats(output, COMMENT))
     if args.stats:
         print("\n".join(layer_figures(all_traces)))
+        print("\n".join(aim_table(aims)))
+        print("\n".join(wide_table(wide)))
 
 
 if __name__ == "__main__":
