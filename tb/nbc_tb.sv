@@ -23,6 +23,9 @@ module nbc_tb;
   localparam real         APB_DRIVE_NS    = 0.1;
   localparam logic [15:0] CTRL_ADDR       = 16'hC000;
   localparam logic [15:0] STATUS_ADDR     = 16'hC004;
+  localparam logic [15:0] ID_ADDR         = 16'hC008;
+  localparam logic [15:0] SPARE_ADDR      = 16'hC00C;
+  localparam logic [31:0] ID_VALUE        = 32'h4E42_1500;
   localparam logic [31:0] STOPPED         = 32'h1;
   localparam logic [31:0] CORE_RESET      = 32'h2;
   localparam logic [32:0] MARKER_BEAT     = {1'b1, 32'h2000_0000};
@@ -42,11 +45,48 @@ module nbc_tb;
   logic presetn = 1'b0;
   real  clk_period_ns  = 0.9375;
   real  pclk_period_ns = 10.0;
+  bit   pclk_fast      = 1'b0;
 
+  // Processes that drive clocks or resets wait only constant times: once one
+  // of them waits a computed time, Verilator evaluates the design's clocked
+  // logic in its active region too, at about a sixth more work a cycle. clk
+  // therefore has the one period, pclk one of two, and computed waits go
+  // through wait_ns.
   initial begin
-    if (!$value$plusargs("period_ns=%f", clk_period_ns)) clk_period_ns = 0.9375;
-    forever #(clk_period_ns / 2.0) clk = ~clk;
+    real period;
+    if ($value$plusargs("period_ns=%f", period) && period != clk_period_ns)
+      fail($sformatf("+period_ns=%0g: the bench runs clk at %0g ns only", period, clk_period_ns));
+    if (!$value$plusargs("pclk_ns=%f", pclk_period_ns)) pclk_period_ns = 10.0;
+    if (pclk_period_ns != 2.5 && pclk_period_ns != 10.0)
+      fail($sformatf("+pclk_ns=%0g: the bench runs pclk at 2.5 or 10 ns only", pclk_period_ns));
+    pclk_fast = pclk_period_ns == 2.5;
   end
+
+  initial forever #0.46875 clk = ~clk;
+
+  // A computed wait in constant steps of 1 ps to 65.536 ns
+  task automatic wait_ns(input real ns);
+    int ps;
+    ps = int'(ns * 1000.0);
+    if (ps < 0 || ps >= 1 << 17) fail($sformatf("wait of %0g ns out of range", ns));
+    if (ps[0])  #0.001;
+    if (ps[1])  #0.002;
+    if (ps[2])  #0.004;
+    if (ps[3])  #0.008;
+    if (ps[4])  #0.016;
+    if (ps[5])  #0.032;
+    if (ps[6])  #0.064;
+    if (ps[7])  #0.128;
+    if (ps[8])  #0.256;
+    if (ps[9])  #0.512;
+    if (ps[10]) #1.024;
+    if (ps[11]) #2.048;
+    if (ps[12]) #4.096;
+    if (ps[13]) #8.192;
+    if (ps[14]) #16.384;
+    if (ps[15]) #32.768;
+    if (ps[16]) #65.536;
+  endtask
 
   // pclk starts on an odd offset so that its edges walk across those of clk.
   // While pclk_follows_clk is set it is the inverse of clk instead, which
@@ -56,7 +96,6 @@ module nbc_tb;
   realtime pclk_edge_time   = 0;
 
   initial begin
-    if (!$value$plusargs("pclk_ns=%f", pclk_period_ns)) pclk_period_ns = 10.0;
     #3.217;
     forever begin
       if (pclk_follows_clk) begin
@@ -66,7 +105,8 @@ module nbc_tb;
           pclk_edge_time = $realtime;
         end
       end else begin
-        #(pclk_period_ns / 2.0);
+        if (pclk_fast) #1.25;
+        else #5.0;
         pclk = ~pclk;
         pclk_edge_time = $realtime;
       end
@@ -179,20 +219,24 @@ module nbc_tb;
   input_beat_t  case_beats  [$];
   output_beat_t case_expect [$];
 
-  task automatic read_case(input string name);
+  task automatic read_case_files(input string chunk_file, input string expect_file);
     int count;
     chunk_mem[0]  = '0;
     expect_mem[0] = '0;
-    $readmemh({case_dir, "chunk_", name, ".hex"}, chunk_mem);
-    $readmemh({case_dir, "expect_", name, ".hex"}, expect_mem);
+    $readmemh({case_dir, chunk_file}, chunk_mem);
+    $readmemh({case_dir, expect_file}, expect_mem);
     count = int'(chunk_mem[0]);
-    if (count <= 0 || count >= CASE_DEPTH) fail($sformatf("cannot read %schunk_%s.hex", case_dir, name));
+    if (count <= 0 || count >= CASE_DEPTH) fail($sformatf("cannot read %s%s", case_dir, chunk_file));
     case_beats.delete();
     for (int i = 1; i <= count; i++) case_beats.push_back(chunk_mem[i]);
     count = int'(expect_mem[0]);
-    if (count <= 0 || count >= CASE_DEPTH) fail($sformatf("cannot read %sexpect_%s.hex", case_dir, name));
+    if (count <= 0 || count >= CASE_DEPTH) fail($sformatf("cannot read %s%s", case_dir, expect_file));
     case_expect.delete();
     for (int i = 1; i <= count; i++) case_expect.push_back(expect_mem[i][32:0]);
+  endtask
+
+  task automatic read_case(input string name);
+    read_case_files({"chunk_", name, ".hex"}, {"expect_", name, ".hex"});
   endtask
 
   // Beats of the current case grouped by TLAST, one group per chunk
@@ -416,9 +460,9 @@ module nbc_tb;
   function automatic void slice_judge();
     logic [2:0] fits;
     string      story;
-    fits  = slice_counts & (s_axis_tready ? 3'b011 : 3'b100);
-    story = $sformatf("%0d beats accepted since the core reset", slice_accepted);
+    fits = slice_counts & (s_axis_tready ? 3'b011 : 3'b100);
     if (fits == '0) begin
+      story = $sformatf("%0d beats accepted since the core reset", slice_accepted);
       if (s_axis_tready && front_end_stalled(2))
         fail($sformatf("s_axis TREADY high with two beats held in the register slice while a header is expected and ENABLE is 0 (%s)",
                        story));
@@ -802,6 +846,12 @@ module nbc_tb;
     if (data !== expected) fail($sformatf("CTRL reads 0x%08h, expected 0x%08h", data, expected));
   endtask
 
+  task automatic check_id(input logic [15:0] address);
+    logic [31:0] data;
+    reg_read(address, data);
+    if (data !== ID_VALUE) fail($sformatf("ID at 0x%04h reads 0x%08h, expected 0x%08h", address, data, ID_VALUE));
+  endtask
+
   task automatic set_enable(input bit enable);
     reg_write(CTRL_ADDR, {31'h0, enable});
   endtask
@@ -991,7 +1041,7 @@ module nbc_tb;
   task automatic core_reset_pulse(input real width_ns);
     rst_n = 1'b0;
     clear_staging_shadow();
-    #(width_ns);
+    wait_ns(width_ns);
     rst_n = 1'b1;
   endtask
 
@@ -1003,7 +1053,7 @@ module nbc_tb;
   task automatic clk_edge_pulse(input int edges, input real phase);
     int markers;
     @(posedge clk);
-    #(phase * clk_period_ns);
+    wait_ns(phase * clk_period_ns);
     source_idle       = 0;
     sink_hold_ready   = 1'b1;
     pulse_first_cycle = 1'b1;
@@ -1071,7 +1121,45 @@ module nbc_tb;
     send_case();
     read_case("t2");
     send_case();
+    read_case("quality");
+    send_case();
+    wait_drained();
+    send_wide_case();
     finish_run();
+  endtask
+
+  // Each T = 1 chunk of the wide case follows the rows that change before
+  // it, written whole with the engine stopped. The final layer's bias row
+  // changes for every chunk and closes its writes.
+  task automatic send_wide_case();
+    logic [15:0] closing;
+    int          count;
+    int          next;
+    int          margins;
+    image_mem[0] = '0;
+    $readmemh({case_dir, "wide_image.hex"}, image_mem);
+    count = int'(image_mem[0]);
+    if (count <= 0 || count >= IMAGE_DEPTH) fail($sformatf("cannot read %swide_image.hex", case_dir));
+    read_case_files("wide_chunk.hex", "wide_expect.hex");
+    closing = window_address(4, 134, 7);
+    next    = 1;
+    margins = 0;
+    while (beat_group_start(margins) < case_beats.size()) begin
+      set_enable(1'b0);
+      wait_stopped(200);
+      do begin
+        if (next > count) fail($sformatf("wide_image.hex ends before the writes of wide chunk %0d", margins));
+        window_write(image_mem[next][47:32], image_mem[next][31:0]);
+        next++;
+      end while (image_mem[next - 1][47:32] != closing);
+      set_enable(1'b1);
+      send_expect(expect_group_start(margins), expect_group_start(margins + 1));
+      send_beats(beat_group_start(margins), beat_group_start(margins + 1));
+      wait_drained();
+      margins++;
+    end
+    if (next != count + 1) fail($sformatf("%0d writes of wide_image.hex left after %0d wide chunks", count + 1 - next, margins));
+    $display("%s: %0d wide chunks, %0d window writes between them", run_name, margins, count);
   endtask
 
   // A chunk with T out of range: dropped up to its TLAST, surplus beats with
@@ -1321,6 +1409,7 @@ module nbc_tb;
 
     // during the reset: registers normal, window refused, CORE_RESET seen
     check_ctrl(32'h1);
+    check_id(ID_ADDR);
     seen = 1'b0;
     for (int i = 0; i < 30 && !seen; i++) begin
       reg_read(STATUS_ADDR, data);
@@ -1331,7 +1420,8 @@ module nbc_tb;
     window_reject(1'b1, window_address(3, 255, 2), 32'hDEAD_BEEF);
     window_reject(1'b1, window_address(3, 255, 7), 32'hFEED_F00D);
     repeat (6) @(posedge pclk);
-    #(0.23 * pclk_period_ns) rst_n = 1'b1;
+    wait_ns(0.23 * pclk_period_ns);
+    rst_n = 1'b1;
 
     // an access whose setup phase is the first pclk cycle after the reset
     apb_free = $realtime;
@@ -1621,7 +1711,8 @@ module nbc_tb;
 
   task automatic apb_reset_pulse(input int edges, input real phase);
     repeat (edges) @(posedge pclk);
-    #(phase * pclk_period_ns) presetn = 1'b0;
+    wait_ns(phase * pclk_period_ns);
+    presetn = 1'b0;
     apb_bus_reset();
     ctrl_enable      = 1'b0;
     ctrl_change_time = $realtime;
@@ -1629,7 +1720,8 @@ module nbc_tb;
 
   task automatic apb_reset_release();
     repeat (7) @(posedge pclk);
-    #(0.41 * pclk_period_ns) presetn = 1'b1;
+    wait_ns(0.41 * pclk_period_ns);
+    presetn = 1'b1;
     presetn_rise_time = $realtime;
     apb_free = $realtime;
   endtask
@@ -1669,6 +1761,7 @@ module nbc_tb;
     if (!aborted && error !== 1'b1) fail("window write with the engine running ended without PSLVERR");
     apb_reset_release();
     check_ctrl(32'h0);
+    check_id(ID_ADDR);
     reg_read(STATUS_ADDR, data);
 
     // the chunk in progress completes, the next waits
@@ -1714,6 +1807,7 @@ module nbc_tb;
     end
     row_check(4, 236);
     held_across_apb_reset();
+    id_across_apb_reset();
 
     // the rest of the input once ENABLE is set again
     set_enable(1'b1);
@@ -1764,11 +1858,13 @@ module nbc_tb;
         apb_transfer(write, address, pattern(9, row * 8 + 7), rdata, error, aborted, waits);
         begin
           repeat (1 + k / 2) @(posedge pclk);
-          #((0.2 + 0.05 * k) * pclk_period_ns) presetn = 1'b0;
+          wait_ns((0.2 + 0.05 * k) * pclk_period_ns);
+          presetn = 1'b0;
           fall             = $realtime;
           ctrl_enable      = 1'b0;
           ctrl_change_time = $realtime;
-          #((edges + (0.8 - 0.05 * k) / 2.0) * pclk_period_ns) presetn = 1'b1;
+          wait_ns((edges + (0.8 - 0.05 * k) / 2.0) * pclk_period_ns);
+          presetn = 1'b1;
           presetn_rise_time = $realtime;
         end
       join
@@ -1807,12 +1903,96 @@ module nbc_tb;
     end
   endtask
 
+  // ID accesses cut by APB resets. A master reset with the slave drops its
+  // read, which may only have completed with the ID before the fall, and the
+  // next access is an ID read whose setup phase is the first pclk cycle after
+  // presetn rises. A master outside the reset keeps its access, with the
+  // setup phase from the edge before the fall to the fourth edge after it. A
+  // register access is served whenever the logic is out of reset, so a read
+  // ends with the ID and a write with PSLVERR, and never in reset.
+  task automatic id_across_apb_reset();
+    logic [31:0] rdata;
+    logic        error;
+    bit          aborted;
+    int          waits;
+    bit          write;
+    int          edges;
+    int          seen;
+    realtime     fall;
+    string       kind;
+    int          setups [7] = '{-1, 0, 1, 2, 3, 0, 2};
+    int          widths [7] = '{0, 1, 2, 2, 1, 2, 0};
+
+    for (int k = 0; k < 3; k++) begin
+      @(posedge pclk);
+      #(APB_DRIVE_NS);
+      apb_free = $realtime;
+      fork
+        apb_transfer(1'b0, ID_ADDR, 32'h0, rdata, error, aborted, waits);
+        apb_reset_pulse(k, 0.3);
+      join
+      if (!aborted && (error !== 1'b0 || rdata !== ID_VALUE))
+        fail($sformatf("ID read before an APB reset ended with PSLVERR=%0d PRDATA=0x%08h", error, rdata));
+      $display("%s: ID read with an APB reset falling %0d pclk edges into it %s", run_name, k, transfer_end(aborted, error));
+      apb_reset_release();
+      check_id(ID_ADDR);
+      check_ctrl(32'h0);
+      check_idle_rows();
+    end
+
+    foreach (setups[k]) begin
+      write = k >= 5;
+      kind  = write ? "write" : "read";
+      edges = widths[k];
+      @(posedge pclk);
+      #(APB_DRIVE_NS);
+      apb_free        = $realtime;
+      apb_master_held = 1'b1;
+      fork
+        begin
+          if (setups[k] > 0) begin
+            repeat (setups[k]) @(posedge pclk);
+            #(APB_DRIVE_NS);
+            apb_free = $realtime;
+          end
+          apb_transfer(write, ID_ADDR, ~ID_VALUE, rdata, error, aborted, waits);
+        end
+        begin
+          wait_ns((setups[k] < 0 ? 1.3 : 0.3) * pclk_period_ns);
+          presetn = 1'b0;
+          fall             = $realtime;
+          ctrl_enable      = 1'b0;
+          ctrl_change_time = $realtime;
+          wait_ns((edges + 0.5) * pclk_period_ns);
+          presetn = 1'b1;
+          presetn_rise_time = $realtime;
+        end
+      join
+      apb_master_held = 1'b0;
+
+      seen = (apb_free - APB_DRIVE_NS < fall) ? 0 : int'($ceil((apb_free - APB_DRIVE_NS - fall) / pclk_period_ns));
+      if (seen >= 4 && seen <= edges + 5)
+        fail($sformatf("PREADY high on pclk edge %0d after an APB reset fell, low on %0d", seen, edges));
+      if (!write && (error !== 1'b0 || rdata !== ID_VALUE))
+        fail($sformatf("ID read held across an APB reset ended with PSLVERR=%0d PRDATA=0x%08h on pclk edge %0d",
+                       error, rdata, seen));
+      if (write && (error !== 1'b1 || rdata !== 32'h0))
+        fail($sformatf("ID write held across an APB reset ended with PSLVERR=%0d PRDATA=0x%08h on pclk edge %0d",
+                       error, rdata, seen));
+      $display("%s: ID %s held across a %0d-edge APB reset, setup phase on edge %0d, %s on edge %0d after the fall",
+               run_name, kind, edges, setups[k] + 1, transfer_end(aborted, error), seen);
+      check_id(ID_ADDR);
+      check_ctrl(32'h0);
+      wait_stopped(200);
+    end
+  endtask
+
   // -------------------------------------------------------------------------
   // Register map and window
   // -------------------------------------------------------------------------
 
   task automatic run_apb();
-    logic [15:0] unmapped [10] = '{16'hA000, 16'hA004, 16'hA01C, 16'hBFFC, 16'hC008,
+    logic [15:0] unmapped [10] = '{16'hA000, 16'hA004, 16'hA01C, 16'hBFFC, 16'hC010,
                                    16'hC00C, 16'hC01C, 16'hD000, 16'hE01C, 16'hFFFC};
     logic [31:0] data;
     logic [31:0] status;
@@ -1841,6 +2021,30 @@ module nbc_tb;
     check_ctrl(32'h0);
     reg_read(STATUS_ADDR | 16'h3, status);
     if (status !== STOPPED) fail($sformatf("STATUS reads 0x%08h after a STATUS write, expected 0x1", status));
+
+    // ID, read-only
+    check_id(ID_ADDR);
+    apb_write(ID_ADDR, 32'hFFFF_FFFF, 1'b1);
+    check_id(ID_ADDR);
+    apb_write(ID_ADDR | 16'h2, ~ID_VALUE, 1'b1);
+    check_id(ID_ADDR | 16'h3);
+    apb_write(ID_ADDR | 16'h1, 32'h0, 1'b1);
+    check_id(ID_ADDR | 16'h1);
+    check_id(ID_ADDR | 16'h2);
+    check_ctrl(32'h0);
+    reg_read(STATUS_ADDR, status);
+    if (status !== STOPPED) fail($sformatf("STATUS reads 0x%08h after ID writes, expected 0x1", status));
+    reg_write(CTRL_ADDR, 32'hFFFF_FFFF);
+    check_id(ID_ADDR);
+    reg_write(CTRL_ADDR, 32'h0);
+    wait_stopped(50);
+
+    // the next word stays unmapped
+    apb_read(SPARE_ADDR, 1'b1, data);
+    apb_write(SPARE_ADDR, ID_VALUE, 1'b1);
+    apb_read(SPARE_ADDR | 16'h3, 1'b1, data);
+    check_id(ID_ADDR);
+    check_ctrl(32'h0);
 
     // the image, and rows read back
     load_image();
@@ -1987,7 +2191,7 @@ module nbc_tb;
       row_write(2, row + 1, 10 + i);
       row_write(2, row - 1, 20 + i);
       row_write(2, row, 30 + i);
-      #(offsets[i] * pclk_period_ns);
+      wait_ns(offsets[i] * pclk_period_ns);
       core_reset_pulse(0.4 * pclk_period_ns);
       apb_free = $realtime;
       first_cycle_read(window_address(2, row, 0));
@@ -2019,7 +2223,7 @@ module nbc_tb;
         apb_transfer(1'b1, window_address(2, row, 7), fresh[7], rdata, error, aborted, waits);
         begin
           repeat (1 + k) @(posedge pclk);
-          #(0.21 * pclk_period_ns);
+          wait_ns(0.21 * pclk_period_ns);
           fall = $realtime;
           core_reset_pulse(0.4 * pclk_period_ns);
         end
