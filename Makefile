@@ -704,3 +704,4 @@ include eco/eco.mk
 include scripts/releases.mk
 include scripts/silicon_equiv.mk
 include flow/trial_1200.mk
+include tests/tell_apart.mk
