@@ -13,17 +13,3 @@ nemours_bc,setup_slack_ns,0.034161
 nemours_bc,synth_cells,41873
 nemours_bc,timed_endpoints,57154
 nemours_bc,wire_length_um,684424
-nemours_bc_eco1,bench_cycles_per_timestep,961
-nemours_bc_eco1,cell_area_um2,7789.93
-nemours_bc_eco1,core_area_um2,80444.3
-nemours_bc_eco1,die_area_um2,81683
-nemours_bc_eco1,excepted_endpoints,23010
-nemours_bc_eco1,exceptions,19
-nemours_bc_eco1,hold_slack_ns,0.007618
-nemours_bc_eco1,max_delays_ns,10.9375
-nemours_bc_eco1,period_ns,0.9375
-nemours_bc_eco1,power_mw,52.7274
-nemours_bc_eco1,setup_slack_ns,0.03416
-nemours_bc_eco1,synth_cells,41578
-nemours_bc_eco1,timed_endpoints,57164
-nemours_bc_eco1,wire_length_um,687373
