@@ -29,8 +29,13 @@ set block [ord::get_db_block]
 #------------------------------------------------------------------------------
 # What is left to repair
 #------------------------------------------------------------------------------
+# The functional SDC holds scan_en at 0, and the timer then gives its tree no
+# slew, while the sign-off judges that tree's slews in both modes: limits are
+# counted and repaired with scan_en free
 proc limit_violations {} {
+    unset_case_analysis [get_ports scan_en]
     with_output_to_variable text {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+    set_case_analysis 0 [get_ports scan_en]
     return [regexp -all -line {VIOLATED} $text]
 }
 
@@ -72,7 +77,9 @@ if {$needed} {
     }
 
     if {$limits > 0} {
+        unset_case_analysis [get_ports scan_en]
         repair_design
+        set_case_analysis 0 [get_ports scan_en]
     }
     if {$setup_slack < $eco_setup_margin || $lane_least < $eco_lane_margin} {
         repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
