@@ -372,3 +372,52 @@ spare DFFHQNx1 whose CLK is joined to the nearest ``clk`` leaf net; the
 frozen check then lists it as an added sink of the clock tree, which that
 ECO's configuration must name. ECO 1 used 64 of the 672 spare gates (18 of them buffers) and no
 flip-flop; the spares left free, by island, are in ECO 1's report.
+
+10. Release 1.5
+===============
+
+Release 1.5 takes ECO 1's function into the RTL and is laid out anew from
+it. For the chip's top level it replaces release 1.4 and 1.4.1 in place:
+the outline, pins and pin order are release 1.4's, which the sign-off's
+``frozen`` check held against release 1.4's final DEF in record-11 (ports,
+pins, pin order and outline, 4 of 4), and the top changes nothing at the
+pins. Every view is new and must be taken from release 1.5's build, since
+the cells, wires and timing arcs inside the block changed; ``make
+check-views`` found every one of the 231 ports of the models within 1.19
+ps of the routed layout in record-11.
+
+10.1 ID register and quality
+----------------------------
+
+The ID register at 0xC008 reads 0x4E421500: 0x4E42, then 0x15 for the base
+layers' release and 0x00 for the metal revision. It is read-only; a write
+ends with PSLVERR and has no effect, and 0xC00C and the other unmapped
+addresses end with PSLVERR as before. The quality field is
+``min(255, floor((L[best] - second) / 8))``, ECO 1's calibration, with the
+difference at 25 bits. Software tells the three designs apart by a read of
+0xC008, as in the following table.
+
+=================  ======================  ===============================
+Release            Read of 0xC008          Quality
+=================  ======================  ===============================
+1.4                PSLVERR, PRDATA 0       ``min(255, floor(margin/16))``
+1.4.1 (ECO 1)      0x4E421401              ``min(255, floor(margin/8))``
+1.5                0x4E421500              ``min(255, floor(margin/8))``
+=================  ======================  ===============================
+
+A receiver that turns quality into a probability uses the calibration of
+the value it reads; 1.4.1 and 1.5 share theirs.
+
+10.2 Clocks, power and spares
+-----------------------------
+
+In record-11 ``clk`` reaches the registers at a mean of 341.6 ps at SS and
+207.7 ps at FF, with a skew of 24.7 and 23.2 ps; ``pclk`` at 148.3 and
+94.1 ps. Against record-5's figures in section 3 (release 1.3) the mean latency at SS is 4.0 ps
+lower; a top that balances its clock against the block takes these
+figures or the arrival files of the views. Power at TT on the workload is
+52.52 mW (clock 4.57 mW, SRAM macros 39.02 mW), and the worst static drop
+1.01% on VSS. The block carries 54 islands of spare cells of section 9.3's
+mix on the same grid (56 in release 1.4), every kind within 20.7 um of
+every placed cell; all are free, with their inputs tied low. A later
+metal-only change uses them with ``make eco`` (``eco/README.rst``).

@@ -35,6 +35,14 @@ release-6       42bb886  whole sign-off       +34.2     0      +7.6     0       
 record-9        0d5e9a5  whole sign-off, ECO  +34.2     0      +7.6     0         0          7,790
 release-7       8ab6110  whole sign-off, ECO  +34.2     0      +7.6     0         0          7,790
 release-8       cc0ff34  whole sign-off, ECO  +34.2     0      +7.6     0         0          7,790
+r15a            1fdfe27  slack, electrical    +33.4     0      +9.6     0         0          \-
+r15b            60412a5  slack, electrical    +30.1     0      +13.1    0         0          \-
+r15c            7534d85  slack, electrical    +30.9     0      +13.0    0         0          \-
+record-10       bef438c  whole sign-off       +30.9     0      +13.0    0         0          7,831
+r15d            bf49768  slack, electrical    +32.3     0      +9.9     0         0          \-
+r15e            bf49768  slack, electrical    +32.3     0      +13.6    0         0          \-
+record-11       bf49768  whole sign-off       +32.3     0      +13.6    0         0          7,792
+trial-1200      60412a5  routing, 833.3 ps    +12.4     0      +13.7    \-        0          \-
 ==============  =======  ===================  ========  =====  =======  ========  =========  ==========
 
 place-1 ran on the RTL before commit fcb561d; its WNS comes from the flow's
@@ -155,6 +163,28 @@ release-7: 13 passed, 0 failed (ECO 1's short bench among them) in 21 min
 12 s.
 CI on a clean clone of cc0ff34 the same way, beside release-8: 13 passed,
 0 failed in 15 min 51 s.
+
+Release 1.5's runs: r15a to r15c are ``make final`` with ``signoff
+--only slack,electrical`` (r15a and r15b with ``frozen``; r15a failed it on
+37 pins), section 9 of ``closure.rst``. record-10 is ``make signoff
+SIGNOFF_ARGS=--record`` on a clean checkout of bef438c: SIGNOFF PASS with
+29 checks passed, power 53.04 mW at TT, over release 1.5's target. r15d is
+the flow with the clock tree's skew bound at 40 ps (commit bf49768 without
+its ECO change, 52.52 mW), which failed ``electrical`` on 9 pins of the
+scan-enable tree; r15e adds the ECO stage's limit count with ``scan_en``
+free (``signoff --only power,slack,electrical``: all passed, 52.52 mW).
+record-11 is ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of
+bf49768 (33 minutes): SIGNOFF PASS with 29 checks passed, ``frozen`` among
+them, and every project check passed and failed on its planted fault.
+trial-1200 is ``make trial-1200`` from the floorplan on (section 8 of
+``closure.rst``); it was not signed off. ``make release-1.4`` and the
+layout of ``make release-1.4.1`` rebuilt record-8's and record-9's final
+DEFs byte for byte from 42bb886 and cc0ff34 (setup +34.2 ps, hold +7.6
+ps); release 1.4's was rebuilt again, identical, in record-11's run.
+CI on a clean clone of bf49768 with ``env -i``, an empty HOME, the
+machine's FLOW_HOME, PDK_ROOT and PYTHON_EXE, and ``SIGNOFF_J=4``, beside
+record-11: 12 passed, 0 failed in 9 min 55 s. The same run without those
+three variables failed 10 of 12 steps, since synthesis reads FLOW_HOME.
 
 2. Records
 ==========
