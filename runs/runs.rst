@@ -42,6 +42,7 @@ record-10       bef438c  whole sign-off       +30.9     0      +13.0    0       
 r15d            bf49768  slack, electrical    +32.3     0      +9.9     0         0          \-
 r15e            bf49768  slack, electrical    +32.3     0      +13.6    0         0          \-
 record-11       bf49768  whole sign-off       +32.3     0      +13.6    0         0          7,792
+release-9       66bbe91  whole sign-off       +32.3     0      +13.6    0         0          7,792
 trial-1200      60412a5  routing, 833.3 ps    +12.4     0      +13.7    \-        0          \-
 ==============  =======  ===================  ========  =====  =======  ========  =========  ==========
 
@@ -176,6 +177,11 @@ free (``signoff --only power,slack,electrical``: all passed, 52.52 mW).
 record-11 is ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of
 bf49768 (33 minutes): SIGNOFF PASS with 29 checks passed, ``frozen`` among
 them, and every project check passed and failed on its planted fault.
+release-9 is ``make signoff SIGNOFF_ARGS=--release`` on a clean checkout
+of 66bbe91 (tag ``v1.5``, 32 minutes for the whole target): SIGNOFF PASS
+with 30 checks passed, ``record`` and ``frozen`` among them, on a final DEF
+identical to record-11's, and every project check passed and failed on its
+planted fault.
 trial-1200 is ``make trial-1200`` from the floorplan on (section 8 of
 ``closure.rst``); it was not signed off. ``make release-1.4`` and the
 layout of ``make release-1.4.1`` rebuilt record-8's and record-9's final
