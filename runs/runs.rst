@@ -44,6 +44,11 @@ r15e            bf49768  slack, electrical    +32.3     0      +13.6    0       
 record-11       bf49768  whole sign-off       +32.3     0      +13.6    0         0          7,792
 release-9       66bbe91  whole sign-off       +32.3     0      +13.6    0         0          7,792
 trial-1200      60412a5  routing, 833.3 ps    +12.4     0      +13.7    \-        0          \-
+r15f            ef443e6  GDS, power           \-        \-     \-       0         0          \-
+r15g            ef443e6  ECO stage            +23.4     0      +13.6    0         0          \-
+r15h            ef443e6  GDS                  \-        \-     \-       0         0          \-
+r15i            ef443e6  clock tree           \-        \-     \-       \-        \-         \-
+check-12        ef443e6  whole sign-off       +32.3     0      +13.6    0         0          7,792
 ==============  =======  ===================  ========  =====  =======  ========  =========  ==========
 
 place-1 ran on the RTL before commit fcb561d; its WNS comes from the flow's
@@ -191,6 +196,20 @@ CI on a clean clone of bf49768 with ``env -i``, an empty HOME, the
 machine's FLOW_HOME, PDK_ROOT and PYTHON_EXE, and ``SIGNOFF_J=4``, beside
 record-11: 12 passed, 0 failed in 9 min 55 s. The same run without those
 three variables failed 10 of 12 steps, since synthesis reads FLOW_HOME.
+r15f to r15i are working copies of ef443e6 with one change each, in
+build folders of their own (``closure.rst``, section 9.5): r15f the skew
+bound at 20 ps (``signoff --only power``: 53.041 mW), r15g that and power
+priced at placement (its WNS and hold are the ECO stage's own), r15h that
+and power recovery on the global routes, r15i that and no skew on purpose
+(the tree stage's DEF identical to r15f's). check-12 is ``make signoff``
+on ef443e6's own build on a new machine, with the sign-off command at
+1.6d (59 minutes for the whole target): SIGNOFF PASS with 30 checks
+passed, ``record`` (against record-11's figures) and ``frozen`` among
+them, final DEF identical to record-11's (sha256 8dcf3fe6...), power
+52.523 mW, and every project check passed and failed on its planted
+fault. Its ``make stage-slack`` gives the rule for hold as ECO 5.2, global
+route 16.1 and clock tree 13.7 ps, against 4.0, 12.7 and 15.0 ps set from
+r15b.
 
 2. Records
 ==========
