@@ -3,6 +3,11 @@
 #==============================================================================
 include tools/tools.mk
 
+# The flow's platform files (the ASAP7 kit's LEF, Liberty and KLayout
+# technology) are read from the flow's install; the environment may name
+# another
+export FLOW_HOME ?= /opt/orfs/flow
+
 DESIGN      := nemours_bc
 DESIGN_JSON ?= design.json
 BUILD       ?= build/$(DESIGN)
