@@ -210,6 +210,9 @@ them, final DEF identical to record-11's (sha256 8dcf3fe6...), power
 fault. Its ``make stage-slack`` gives the rule for hold as ECO 5.2, global
 route 16.1 and clock tree 13.7 ps, against 4.0, 12.7 and 15.0 ps set from
 r15b.
+CI on a clean clone of 70931e6 (``FLOW_HOME`` given a default in the
+Makefile) with ``env -i`` and PATH alone, an empty HOME and
+``SIGNOFF_J=4``: 12 passed, 0 failed in 19 min 22 s.
 
 2. Records
 ==========
