@@ -16,6 +16,7 @@ ECO_MAPPER   := tools/eco_map.sh
 #------------------------------------------------------------------------------
 PNR          := laypnr
 PNR_ARGS     := -exit
+export PNR_PLACE_OPTIONS := tools/place_options.tcl
 export PNR_CTS_OPTIONS := tools/cts_options.tcl
 VIEWER       := QT_QPA_PLATFORM=offscreen openroad -exit
 
