@@ -71,7 +71,7 @@ $(BUILD)/4_scan_swap.md5: $(BUILD)/3_pdn.odb flow/scan_swap.tcl $(SETTINGS) $(FU
 $(BUILD)/4_scan_swap.odb: $(BUILD)/4_scan_swap.md5
 	$(call run,$(PNR) $(PNR_ARGS) flow/scan_swap.tcl,4_scan_swap)
 
-$(BUILD)/5_gplace.md5: $(BUILD)/4_scan_swap.odb flow/place.tcl $(SETTINGS) $(FUNC_SDC) FORCE
+$(BUILD)/5_gplace.md5: $(BUILD)/4_scan_swap.odb flow/place.tcl $(PNR_PLACE_OPTIONS) $(SETTINGS) $(FUNC_SDC) FORCE
 	$(call stamp,$(PNR) $(PNR_ARGS))
 $(BUILD)/5_gplace.odb: $(BUILD)/5_gplace.md5
 	$(call run,$(PNR) $(PNR_ARGS) flow/place.tcl,5_gplace)

@@ -5,6 +5,13 @@ source flow/settings.tcl
 
 read_corner_views
 read_db $result_dir/7_dplace.odb
+
+# The tool layer may add options of its own builder, such as a skew bound,
+# and set how the repairs from here on price slack
+set tree_options {}
+if {[info exists ::env(PNR_CTS_OPTIONS)]} {
+    source $::env(PNR_CTS_OPTIONS)
+}
 read_sdc $func_sdc
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -137,11 +144,6 @@ for {set step 0} {$step < $steps} {incr step} {
     [$block findNet clk_trunk_net_$step] setDoNotTouch 1
 }
 
-# The tool layer may add options of its own builder, such as a skew bound
-set tree_options {}
-if {[info exists ::env(PNR_CTS_OPTIONS)]} {
-    source $::env(PNR_CTS_OPTIONS)
-}
 clock_tree_synthesis -buf_list $clock_tree_buffers -root_buf $clock_root_buffer {*}$tree_options
 
 proc driver_of {net} {

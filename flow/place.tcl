@@ -178,6 +178,12 @@ if {[llength [$group getInsts]] == 0} {
 #------------------------------------------------------------------------------
 # scan_en gets its own tree once the chains are stitched
 set_dont_touch [get_nets -of_objects [get_ports scan_en]]
+
+# The tool layer may set how placement and its repairs price slack against
+# area and power; the setting stays with the design up to the clock tree
+if {[info exists ::env(PNR_PLACE_OPTIONS)]} {
+    source $::env(PNR_PLACE_OPTIONS)
+}
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 estimate_parasitics -placement
 

@@ -133,15 +133,13 @@ set clock_tree_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_
 set clock_root_buffer  BUFx16f_ASAP7_75t_L
 set clock_trunk_step   60.0
 # The skew bound covers the tree's own skew and the builder's reserve for
-# what cells and routing add (CTS-0911: 49 to 52 ps here). At 20 ps, release
-# 1.4's bound, that reserve took up the whole bound on release 1.5's
-# placement, and the builder balanced its own skew to 14.2 ps with 949
-# buffers (776 leaves of 13.7 sinks on average; release 1.4's tree had 605).
-# From 40 ps up the tree is the same, 752 buffers and 20.7 ps of its own
-# skew, while the timer's spread of register arrivals moves from 75.5 to
-# 77.4 ps; on the routed layout clock power falls by 0.5 mW
-# (runs/closure.rst, section 9.3).
-set clock_max_skew     40.0
+# what cells and routing add (CTS-0911: 49 to 52 ps here), so at release
+# 1.4's 20 ps the builder spends no skew on timing and balances its own as
+# tightly as it can. On release 1.5's first placements that took 949
+# buffers and missed the power target by 0.04 mW; with the placement giving
+# its spare slack to area and power (tools/place_options.tcl) the tree has
+# 810 (runs/closure.rst, sections 9.3 and 9.6).
+set clock_max_skew     20.0
 set ram_clock_buffer   BUFx6f_ASAP7_75t_L
 set ram_clock_lead     50.0
 set gate_clock_buffer  BUFx4f_ASAP7_75t_L
