@@ -49,6 +49,12 @@ r15g            ef443e6  ECO stage            +23.4     0      +13.6    0       
 r15h            ef443e6  GDS                  \-        \-     \-       0         0          \-
 r15i            ef443e6  clock tree           \-        \-     \-       \-        \-         \-
 check-12        ef443e6  whole sign-off       +32.3     0      +13.6    0         0          7,792
+r15j            f0bdf9f  GDS, power           \-        \-     \-       0         0          \-
+r15k            f0bdf9f  GDS, power           \-        \-     \-       0         0          \-
+r15l            f0bdf9f  GDS, power           \-        \-     \-       0         0          \-
+r15m            f0bdf9f  slack, electrical    +21.8     0      +12.2    0         0          \-
+record-12       204af83  whole sign-off       +21.8     0      +12.2    0         0          7,887
+release-10      436d498  whole sign-off       +21.8     0      +12.2    0         0          7,887
 ==============  =======  ===================  ========  =====  =======  ========  =========  ==========
 
 place-1 ran on the RTL before commit fcb561d; its WNS comes from the flow's
@@ -213,6 +219,27 @@ r15b.
 CI on a clean clone of 70931e6 (``FLOW_HOME`` given a default in the
 Makefile) with ``env -i`` and PATH alone, an empty HOME and
 ``SIGNOFF_J=4``: 12 passed, 0 failed in 19 min 22 s.
+r15j to r15m are working copies of f0bdf9f with the skew bound at 20 ps
+and one change each, in build folders of their own (``closure.rst``,
+section 9.6), measured with ``signoff --only power`` (r15m also with
+``--only slack,electrical``): r15j registers' clock pins priced at
+placement (53.126 mW), r15k power recovery in the ECO stage (53.054 mW),
+r15l placement and every repair giving spare slack to area and power
+(52.738 mW, 50,744 placed cells), r15m that setting up to detailed
+placement only (52.748 mW, 49,551 placed cells); ``make final`` with the files
+of commit 204af83, from an empty build, gave r15m's final DEF byte for
+byte.
+record-12 is ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of
+204af83 (81 minutes for the whole target): SIGNOFF PASS with 29 checks
+passed, ``frozen`` among them, power 52.75 mW, IR drop 0.63% (VDD), and
+every project check passed and failed on its planted fault; release 1.4's
+final DEF was rebuilt again, identical to record-8's.
+release-10 is ``make signoff SIGNOFF_ARGS=--release`` on a clean checkout
+of 436d498 (tag ``v1.5``, 81 minutes for the whole target): SIGNOFF PASS
+with 30 checks passed, ``record`` and ``frozen`` among them, on a final DEF
+identical to record-12's (sha256 4a26e2e2...), and every project check
+passed and failed on its planted fault. It replaces release-9 (66bbe91,
+skew bound 40 ps) as release 1.5's release run.
 
 2. Records
 ==========
