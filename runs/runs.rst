@@ -240,6 +240,8 @@ with 30 checks passed, ``record`` and ``frozen`` among them, on a final DEF
 identical to record-12's (sha256 4a26e2e2...), and every project check
 passed and failed on its planted fault. It replaces release-9 (66bbe91,
 skew bound 40 ps) as release 1.5's release run.
+CI on a clean clone of c1bc6c6 with ``env -i`` and PATH alone, an empty
+HOME and ``SIGNOFF_J=4``: 12 passed, 0 failed in 19 min 43 s.
 
 2. Records
 ==========
