@@ -80,18 +80,17 @@ chunk that was never sent.
 
 TLAST frames every chunk. The rules are listed in the following table.
 
-========================================  ===============================================================
-Case                                      Outcome
-========================================  ===============================================================
-TLAST on the expected last beat           normal chunk
-TLAST earlier (a short chunk)             the missing samples are taken as normalized 0
-more beats than expected before TLAST     surplus beats are accepted and dropped
-header beat with TLAST                    all ``5T`` samples are taken as normalized 0
-``T`` = 0 or ``T`` above 256              the chunk is dropped up to its TLAST and answered with one
-                                          error beat (section 3.2) carrying its tag
-beat without TUSER bit 16 while a         accepted and dropped
-header is expected
-========================================  ===============================================================
+====================================================  ===============================================================
+Case                                                  Outcome
+====================================================  ===============================================================
+TLAST on the expected last beat                       normal chunk
+TLAST earlier (a short chunk)                         the missing samples are taken as normalized 0
+more beats than expected before TLAST                 surplus beats are accepted and dropped
+header beat with TLAST                                all ``5T`` samples are taken as normalized 0
+``T`` = 0 or ``T`` above 256                          the chunk is dropped up to its TLAST and answered with one
+                                                      error beat (section 3.2) carrying its tag
+beat without TUSER bit 16 while a header is expected  accepted and dropped, one a cycle while ENABLE is 1
+====================================================  ===============================================================
 
 A header is expected after reset and after each TLAST. While a header is
 expected and CTRL.ENABLE is 0 (as seen in the core), the front end takes no
@@ -172,10 +171,11 @@ lost.
 ------------
 
 The slave follows APB (AMBA 3) without PSTRB or PPROT. Register accesses
-complete in their access phase without wait states. Window accesses take
-several ``pclk`` cycles, with PREADY low, while the request crosses to ``clk``
-and back. PRDATA is 0 except on a successful read. PSLVERR is valid with
-PREADY.
+complete in their access phase without wait states, and unmapped addresses
+answer without wait states as well. Window accesses, accepted or refused,
+take a free number of wait states, with PREADY low. These rules hold for an
+access that starts after the APB logic has left reset (section 5.4). PRDATA
+is 0 except on a successful read. PSLVERR is valid with PREADY.
 
 4.2 Address map
 ---------------
@@ -222,16 +222,21 @@ Release        Read of 0xC008         Quality divisor
 4.3 Status and control
 ----------------------
 
-ENABLE lets the engine accept chunks. Cleared, it stops the engine at the next
-chunk boundary: the chunk in progress, its output included, completes.
+ENABLE lets the engine accept chunks. A write to CTRL takes effect at the end
+of its setup phase. Cleared, ENABLE stops the engine at the next chunk
+boundary: the chunk in progress, its output included, completes. A header
+that reaches the front end as ENABLE clears may be taken or held, and
+STOPPED shows which.
+
 STOPPED reads 1 when the core sees ENABLE at 0 and no chunk is in progress
-(no header taken by the front end whose chunk has not been computed in full).
-Beats held in the register slice (section 2.3), a header among them, do not
-clear STOPPED, and they are handed to the front end in order once ENABLE is
-set again.
+(a chunk is in progress from the taking of its header until it has been
+computed in full and its TLAST beat has been taken, an error chunk
+included). STOPPED reads 0 while the core is in reset. Beats held in the
+register slice (section 2.3), a header among them, do not clear STOPPED, and
+they are handed to the front end in order once ENABLE is set again.
+STOPPED follows the core within three ``pclk`` cycles.
 CORE_RESET reads 1 from the moment the APB side sees the core's reset flag
-until the flag is cleared (section 5.2). Both status bits take about three
-``pclk`` cycles to follow the core.
+until the flag is cleared (section 5.2).
 
 4.4 Window
 ----------
@@ -240,7 +245,9 @@ The window holds the memory image of the specification, section 3: bank
 ``paddr[15:13]`` (0 to 3 the weight banks, 4 the parameter bank), row
 ``paddr[12:5]`` and 32-bit word ``paddr[4:2]`` of the 256-bit row, word 0
 holding bits 31:0. Window accesses are accepted only while the engine is
-stopped. The outcome of each access is given in the following table.
+stopped. The core decides when the request reaches it, so an access that
+meets a change of ENABLE may be accepted or refused. The outcome of each
+access is given in the following table.
 
 ===============================================  ===========================================================
 Access                                           Outcome
@@ -251,7 +258,7 @@ write, word 7, engine stopped                    slot 7 is filled, then the whol
                                                  to the bank and row of this access
 read, engine stopped                             PRDATA is the word from the SRAM; the staging register is not read
 any window access, engine not stopped            PSLVERR, no effect, PRDATA 0
-any window access while CORE_RESET is 1          PSLVERR, no effect, PRDATA 0
+any window access refused for CORE_RESET         PSLVERR, no effect, PRDATA 0 (section 5.2)
 ===============================================  ===========================================================
 
 The SRAMs have no write mask, so a row is always written whole. To load a
@@ -271,7 +278,8 @@ Either reset may assert at any time and for any length. Each is synchronized
 in its own domain, so the logic behind a port enters reset two or three
 cycles of its clock after the reset input falls, and leaves it four cycles
 after it rises. No port completes a transfer while the logic behind it is in
-reset: TREADY, TVALID and PREADY are low during it.
+reset: TREADY, TVALID and PREADY are low during it. The reset marker of
+section 5.2 also follows the power-up reset.
 
 5.2 Core reset alone
 --------------------
@@ -290,9 +298,11 @@ meaning of the marker                         it ends every chunk whose header w
                                               register slice included
 sample stream after the reset                 TREADY stays low until the marker beat is accepted, then a header is
                                               expected (beats without TUSER bit 16 are dropped)
-window access outstanding at the reset        ends with PSLVERR; an access that the core performed before its reset
-                                              keeps its effect, any other has none
-window access in the first cycle after it     PSLVERR while CORE_RESET is 1; accepted normally afterwards
+window access outstanding at the reset        ends with PSLVERR and has no effect, unless the core performed it
+                                              before its reset, in which case it keeps its effect and ends with
+                                              OKAY or PSLVERR
+window access in the first cycle after it     PSLVERR when CORE_RESET is 1 in the first cycle of the access
+                                              phase, accepted when it is 0 then
 register access at any time                   normal
 ============================================  ==================================================================
 
@@ -320,11 +330,12 @@ For each of them the output FIFO is emptied and its bases are dropped, the
 register slice is emptied and its beats are dropped, the next beat of the
 base-call stream is the reset marker, and ``s_axis_tready`` is low from the
 first edge in reset until the marker beat is accepted. Beats accepted between
-the fall of ``rst_n`` and the first edge in reset belong to the dropped
-chunk, and so does a beat held in the slice when the pulse arrives, whether
-it is a header, a sample beat or a chunk's TLAST beat. A beat offered on the sample stream in the first cycle after
-the logic leaves reset is held off while the marker is pending, and is then
-handled as after any reset (a beat without TUSER bit 16 is dropped).
+the fall of ``rst_n`` and the first edge in reset, that edge included,
+belong to the dropped chunk, and so does a beat held in the slice when the
+pulse arrives, whether it is a header, a sample beat or a chunk's TLAST
+beat. A beat offered on the sample stream in the first cycle after the logic
+leaves reset is held off while the marker is pending, and is then handled as
+after any reset (a beat without TUSER bit 16 is dropped).
 
 5.4 APB reset alone
 -------------------
@@ -333,8 +344,10 @@ An APB reset returns CTRL to 0, which stops the engine at the next chunk
 boundary, and ends any window access without effect on the APB side. A window
 write whose request the core has already taken completes in the SRAM. No
 other write happens, and no request is seen by the core that the APB side did
-not make. The engine and the streams are not disturbed. A register access in
-the first cycle after ``presetn`` rises is served normally.
+not make. The staging register is kept. The engine and the streams are not
+disturbed. An access that starts while the APB logic is in reset waits, with
+PREADY low, until the logic leaves reset, and is then served as any other. A
+window access started then with the engine stopped is accepted.
 
 6. Throughput
 =============
