@@ -29,6 +29,8 @@ module nbc_tb;
   localparam logic [31:0] STOPPED         = 32'h1;
   localparam logic [31:0] CORE_RESET      = 32'h2;
   localparam logic [32:0] MARKER_BEAT     = {1'b1, 32'h2000_0000};
+  localparam int          CORE_RESET_SET_BOUND   = 99;
+  localparam int          CORE_RESET_CLEAR_BOUND = 99;
 
   typedef logic [83:0] input_beat_t;   // {2'b00, tlast, tuser[16:0], tdata[63:0]}
   typedef logic [32:0] output_beat_t;  // {tlast, tdata[31:0]}
@@ -88,12 +90,19 @@ module nbc_tb;
     if (ps[16]) #65.536;
   endtask
 
-  // pclk starts on an odd offset so that its edges walk across those of clk.
-  // While pclk_follows_clk is set it is the inverse of clk instead, which
-  // adds no events of its own to the simulation; the guard keeps every phase
-  // at least 0.4 clk periods long when it starts or stops following.
+  // At exactly 10 ns (and 2.5 ns) pclk meets clk at three phases only, so at
+  // 10 ns every fifth low phase is 137 ps longer. The phase then moves by
+  // 0.45 ns against clk every five cycles, and the mean period stays within
+  // 0.3% of 10 ns. While pclk_follows_clk is set pclk is the inverse of clk
+  // instead, which adds no events of its own to the simulation; the guard
+  // keeps every phase at least 0.4 clk periods long when it starts or stops
+  // following.
+  localparam int PCLK_WALK_CYCLES = 5;
+
   bit      pclk_follows_clk = 1'b0;
   realtime pclk_edge_time   = 0;
+  int      pclk_walk        = 0;
+  int      pclk_edges       = 0;
 
   initial begin
     #3.217;
@@ -107,10 +116,24 @@ module nbc_tb;
       end else begin
         if (pclk_fast) #1.25;
         else #5.0;
+        if (!pclk_fast && !pclk) begin
+          pclk_walk++;
+          if (pclk_walk == PCLK_WALK_CYCLES) begin
+            pclk_walk = 0;
+            #0.137;
+          end
+        end
         pclk = ~pclk;
         pclk_edge_time = $realtime;
       end
     end
+  end
+
+  realtime pclk_rise_time = 0;
+
+  always @(posedge pclk) begin
+    pclk_edges++;
+    pclk_rise_time = $realtime;
   end
 
   // =========================================================================
@@ -636,6 +659,7 @@ module nbc_tb;
   // =========================================================================
 
   realtime     apb_free          = -1.0;
+  int          apb_end_edge      = 0;
   bit          apb_master_held   = 1'b0;
   realtime     presetn_rise_time = 0;
   int          apb_transfers     = 0;
@@ -734,6 +758,7 @@ module nbc_tb;
     last_progress = cycle;
 
     #(APB_DRIVE_NS);
+    apb_end_edge = pclk_edges;
     if (!aborted) begin
       apb_psel    = 1'b0;
       apb_penable = 1'b0;
@@ -877,27 +902,30 @@ module nbc_tb;
   logic [31:0] window_shadow  [0:WINDOW_WORDS-1];
   bit          window_known   [0:WINDOW_WORDS-1];
   logic [31:0] staging_shadow [0:7];
+  bit          staging_known  [0:7];
 
+  // The staging register keeps its slots through every reset and is
+  // undefined from power-up until a slot is written.
   initial begin
     for (int i = 0; i < WINDOW_WORDS; i++) begin
       window_shadow[i] = '0;
       window_known[i]  = 1'b0;
     end
-    for (int i = 0; i < 8; i++) staging_shadow[i] = '0;
+    for (int i = 0; i < 8; i++) begin
+      staging_shadow[i] = '0;
+      staging_known[i]  = 1'b0;
+    end
   end
-
-  function automatic void clear_staging_shadow();
-    for (int i = 0; i < 8; i++) staging_shadow[i] = '0;
-  endfunction
 
   function automatic void shadow_store(input logic [15:0] address, input logic [31:0] data);
     int row;
     staging_shadow[address[4:2]] = data;
+    staging_known[address[4:2]]  = 1'b1;
     if (address[4:2] == 3'd7) begin
       row = int'(address[15:5]) * 8;
       for (int i = 0; i < 8; i++) begin
         window_shadow[row + i] = staging_shadow[i];
-        window_known[row + i]  = 1'b1;
+        window_known[row + i]  = staging_known[i];
       end
     end
   endfunction
@@ -1033,14 +1061,13 @@ module nbc_tb;
     if (expect_queue.size() != 0) fail($sformatf("%0d expected beats never came", expect_queue.size()));
     $display("%s: %0d beats checked in %0d chunks, %0d markers, %0d sample beats taken (%0d outside chunks), %0d APB transfers",
              run_name, beats_checked, chunks_checked, markers_seen, source_accepted, junk_dropped, apb_transfers);
+    print_core_reset_latency();
     $display("BENCH PASS");
     $finish;
   endtask
 
-  // Core reset pulse, which also clears the staging register
   task automatic core_reset_pulse(input real width_ns);
     rst_n = 1'b0;
-    clear_staging_shadow();
     wait_ns(width_ns);
     rst_n = 1'b1;
   endtask
@@ -1404,7 +1431,6 @@ module nbc_tb;
     $display("%s: core reset at %0t ps, %0d beats out, a surplus beat moving and m_axis stalled",
              run_name, $time, beats_checked);
     rst_n = 1'b0;
-    clear_staging_shadow();
     source_starve_permil = 0;
 
     // during the reset: registers normal, window refused, CORE_RESET seen
@@ -1834,6 +1860,7 @@ module nbc_tb;
     bit          is_new;
     logic [15:0] address;
     realtime     fall;
+    int          fall_edge;
     string       outcome;
     string       kind;
 
@@ -1861,6 +1888,7 @@ module nbc_tb;
           wait_ns((0.2 + 0.05 * k) * pclk_period_ns);
           presetn = 1'b0;
           fall             = $realtime;
+          fall_edge        = pclk_edges;
           ctrl_enable      = 1'b0;
           ctrl_change_time = $realtime;
           wait_ns((edges + (0.8 - 0.05 * k) / 2.0) * pclk_period_ns);
@@ -1871,7 +1899,7 @@ module nbc_tb;
       apb_master_held = 1'b0;
 
       // edge of the fall on which the master saw PREADY, 0 before the fall
-      seen = (apb_free - APB_DRIVE_NS < fall) ? 0 : int'($ceil((apb_free - APB_DRIVE_NS - fall) / pclk_period_ns));
+      seen = (apb_free - APB_DRIVE_NS < fall) ? 0 : apb_end_edge - fall_edge;
       if (seen >= 4 && seen <= edges + 5)
         fail($sformatf("PREADY high on pclk edge %0d after an APB reset fell, low on %0d", seen, edges));
       if (seen <= 3 && error !== 1'b0)
@@ -1919,6 +1947,7 @@ module nbc_tb;
     int          edges;
     int          seen;
     realtime     fall;
+    int          fall_edge;
     string       kind;
     int          setups [7] = '{-1, 0, 1, 2, 3, 0, 2};
     int          widths [7] = '{0, 1, 2, 2, 1, 2, 0};
@@ -1961,6 +1990,7 @@ module nbc_tb;
           wait_ns((setups[k] < 0 ? 1.3 : 0.3) * pclk_period_ns);
           presetn = 1'b0;
           fall             = $realtime;
+          fall_edge        = pclk_edges;
           ctrl_enable      = 1'b0;
           ctrl_change_time = $realtime;
           wait_ns((edges + 0.5) * pclk_period_ns);
@@ -1970,7 +2000,7 @@ module nbc_tb;
       join
       apb_master_held = 1'b0;
 
-      seen = (apb_free - APB_DRIVE_NS < fall) ? 0 : int'($ceil((apb_free - APB_DRIVE_NS - fall) / pclk_period_ns));
+      seen = (apb_free - APB_DRIVE_NS < fall) ? 0 : apb_end_edge - fall_edge;
       if (seen >= 4 && seen <= edges + 5)
         fail($sformatf("PREADY high on pclk edge %0d after an APB reset fell, low on %0d", seen, edges));
       if (!write && (error !== 1'b0 || rdata !== ID_VALUE))
@@ -2201,7 +2231,7 @@ module nbc_tb;
       row_check(2, row);
       row_check(2, row + 1);
 
-      // staging cleared: a row with words left out gets zeros there
+      // staging kept: a row with words left out takes the slots written before
       window_write(window_address(2, row + 2, 3), pattern(40 + i, 3));
       window_write(window_address(2, row + 2, 7), pattern(40 + i, 7));
       row_check(2, row + 2);
@@ -2253,7 +2283,341 @@ module nbc_tb;
       row_write(2, row + 2, 80 + k);
       row_check(2, row + 2);
     end
+    staged_row_across_reset();
+    double_core_resets();
     finish_run();
+  endtask
+
+  // -------------------------------------------------------------------------
+  // CORE_RESET latency
+  // -------------------------------------------------------------------------
+
+  // Largest counts over the run, in pclk edges: from the fall of rst_n to the
+  // STATUS read that first shows CORE_RESET at 1, and from the rise to the
+  // read that first shows it at 0 again
+  int core_reset_measured  = 0;
+  int core_reset_set_most   = 0;
+  int core_reset_clear_most = 0;
+
+  function automatic void print_core_reset_latency();
+    if (core_reset_measured == 0)
+      $display("CORE_RESET latency: no core reset measured");
+    else
+      $display("CORE_RESET latency: %0d core resets, set within %0d pclk cycles of the fall of rst_n, cleared within %0d of its rise (bounds %0d and %0d)",
+               core_reset_measured, core_reset_set_most, core_reset_clear_most, CORE_RESET_SET_BOUND, CORE_RESET_CLEAR_BOUND);
+  endfunction
+
+  // Core reset pulse of width_ns that falls phase of a clk period after an
+  // edge, with STATUS read back to back from before the fall until CORE_RESET
+  // has read 1 and then 0 three times. The handshake of every earlier reset
+  // must be complete.
+  task automatic measured_core_reset(input real width_ns, input real phase);
+    int fall_edge;
+    int rise_edge;
+    int set_edges;
+    int clear_edges;
+    bit fell;
+    bit risen;
+
+    fell      = 1'b0;
+    risen     = 1'b0;
+    set_edges = -1;
+    fork
+      begin
+        repeat (3) @(posedge pclk);
+        @(posedge clk);
+        wait_ns(phase * clk_period_ns);
+        rst_n = 1'b0;
+        fall_edge = pclk_edges;
+        fell      = 1'b1;
+        wait_ns(width_ns);
+        rst_n = 1'b1;
+        rise_edge = pclk_edges;
+        risen     = 1'b1;
+      end
+      begin
+        logic [31:0] status;
+        int          zeros;
+        zeros = 0;
+        for (int reads = 0; zeros < 3; reads++) begin
+          if (reads > 400) fail("CORE_RESET did not read 1 and then 0 within 400 STATUS reads of a core reset");
+          reg_read(STATUS_ADDR, status);
+          if (!fell || apb_end_edge <= fall_edge) begin
+            if (status[1])
+              fail("STATUS.CORE_RESET reads 1 before the core reset, with the handshake of the last one complete");
+            continue;
+          end
+          if (status[1]) begin
+            if (set_edges < 0) set_edges = apb_end_edge - fall_edge;
+            if (zeros > 0)
+              fail($sformatf("STATUS.CORE_RESET reads 1 again, %0d pclk cycles after the rise of rst_n, after reading 0",
+                             apb_end_edge - rise_edge));
+          end else if (set_edges >= 0) begin
+            if (!risen || apb_end_edge <= rise_edge)
+              fail($sformatf("STATUS.CORE_RESET reads 0 while rst_n is low, %0d pclk cycles after the fall",
+                             apb_end_edge - fall_edge));
+            if (zeros == 0) clear_edges = apb_end_edge - rise_edge;
+            zeros++;
+          end
+        end
+      end
+    join
+
+    core_reset_measured++;
+    if (set_edges > core_reset_set_most) core_reset_set_most = set_edges;
+    if (clear_edges > core_reset_clear_most) core_reset_clear_most = clear_edges;
+    if (set_edges > CORE_RESET_SET_BOUND)
+      fail($sformatf("STATUS.CORE_RESET first read 1 %0d pclk cycles after the fall of rst_n, above the bound of %0d",
+                     set_edges, CORE_RESET_SET_BOUND));
+    if (clear_edges > CORE_RESET_CLEAR_BOUND)
+      fail($sformatf("STATUS.CORE_RESET first read 0 %0d pclk cycles after the rise of rst_n, above the bound of %0d",
+                     clear_edges, CORE_RESET_CLEAR_BOUND));
+  endtask
+
+  task automatic wait_marker_paid();
+    int waited = 0;
+    while (marker_owed || core_fall_edges < core_low_edges + 8) begin
+      @(posedge clk);
+      if (++waited > MARKER_TIMEOUT) fail("no reset marker after the core reset");
+    end
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Staging register across core resets
+  // -------------------------------------------------------------------------
+
+  // Words 0 to 6 of a row, a core reset pulse with no access open, STATUS
+  // read until CORE_RESET has been 1 and is 0 again, then word 7: the row
+  // reads as written.
+  task automatic staged_row_across_reset();
+    int  edges  [6] = '{1, 0, 2, 1, 3, 1};
+    real phases [6] = '{0.30, 0.55, 0.12, 0.81, 0.47, 0.66};
+    int  row;
+
+    foreach (edges[k]) begin
+      row = 11 + k;
+      for (int w = 0; w < 7; w++) window_write(window_address(1, row, w), pattern(90 + k, w));
+      measured_core_reset((edges[k] + (1.0 - phases[k]) / 2.0) * clk_period_ns, phases[k]);
+      window_write(window_address(1, row, 7), pattern(90 + k, 7));
+      row_check(1, row);
+      wait_marker_paid();
+      $display("%s: words 0 to 6 of bank 1 row %0d, a %0d-edge core reset, word 7: row as written",
+               run_name, row, edges[k]);
+    end
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Two core resets close together
+  // -------------------------------------------------------------------------
+
+  // The first reset falls at a random point, a window read may follow at
+  // once, and the access under test starts as that read ends, a pclk cycle
+  // later, or 1 to 5 pclk edges after the fall. The second reset falls 0.2 to
+  // 10 ns into the setup phase of that access and is low on one to three clk
+  // edges. The access is a word-7 write of a row whose slots were written
+  // before, a write to a staging slot, or a window read.
+  //
+  // Outcome: OKAY needs the effect, PSLVERR allows either, and a row or slot
+  // holds its old or its new content. A request that the APB side makes
+  // 1 ns or more after the fall reaches the core after its first edge in
+  // reset, so the core cannot have performed it before the reset: PSLVERR
+  // and no effect.
+  localparam int  DOUBLE_RESET_ROUNDS = 96;
+  localparam real EARLIEST_TAKE_NS    = 1.0;
+
+  string   double_kinds [3] = '{"word-7 write", "staging slot write", "window read"};
+  int      double_outcomes [3][4];
+  real     double_spacing_least = 1.0e9;
+  real     double_spacing_most  = 0.0;
+
+  // A row whose word 7 was just written, old content or new
+  task automatic judge_row(input int bank, input int row, input logic [31:0] word7, input bit error,
+                           input bit strict, input string what, output bit is_new);
+    logic [31:0] data;
+    bit          is_old;
+    is_old = 1'b1;
+    is_new = 1'b1;
+    for (int w = 0; w < 8; w++) begin
+      apb_read(window_address(bank, row, w), 1'b0, data);
+      if (data !== window_shadow[(bank * 256 + row) * 8 + w]) is_old = 1'b0;
+      if (data !== (w < 7 ? staging_shadow[w] : word7)) is_new = 1'b0;
+    end
+    if (!is_old && !is_new)
+      fail($sformatf("%s: bank %0d row %0d holds neither its old content nor the staging slots with the new word 7",
+                     what, bank, row));
+    if (!error && !is_new) fail($sformatf("%s ended without PSLVERR and without effect", what));
+    if (strict && is_new) fail($sformatf("%s was performed after the core reset", what));
+    if (is_new) shadow_store(window_address(bank, row, 7), word7);
+  endtask
+
+  task automatic double_reset_round(input int round);
+    int          kind;
+    bit          filler;
+    int          lead;
+    int          slot;
+    int          row;
+    int          pulse_edges;
+    real         first_width;
+    real         first_delay;
+    real         phase;
+    real         offset;
+    real         spacing;
+    real         request_lag;
+    realtime     first_fall;
+    realtime     first_rise;
+    realtime     second_fall;
+    realtime     setup_edge;
+    realtime     request_edge;
+    bit          setup_begun;
+    logic [15:0] address;
+    logic [15:0] filler_address;
+    logic [31:0] value;
+    logic [31:0] rdata;
+    logic        error;
+    logic [31:0] filler_data;
+    logic        filler_error;
+    bit          aborted;
+    int          waits;
+    bit          strict;
+    bit          is_new;
+    string       what;
+
+    kind        = round % 3;
+    filler      = (round / 3) % 2 == 0;
+    lead        = 1 + int'(next_random(test_rng) % 5);
+    pulse_edges = 1 + int'(next_random(test_rng) % 3);
+    first_width = 1.5 + real'(next_random(test_rng) % 4001) / 1000.0;
+    first_delay = 0.3 + real'(next_random(test_rng) % 9401) / 1000.0;
+    phase       = 0.05 + real'(next_random(test_rng) % 901) / 1000.0;
+    offset      = 0.2 + real'(next_random(test_rng) % 9601) / 1000.0;
+    row         = 100 + round % 8;
+    slot        = round % 7;
+    value       = pattern(200 + round, kind);
+
+    // the access under test and its setup
+    case (kind)
+      0: begin
+        for (int w = 0; w < 7; w++) window_write(window_address(3, row, w), pattern(300 + round, w));
+        address = window_address(3, row, 7);
+      end
+      1: address = window_address(3, row, slot);
+      default: address = window_address(3, row, (round / 3) % 8);
+    endcase
+    filler_address = window_address(3, 100 + (round + 3) % 8, round % 8);
+    what = $sformatf("%s at 0x%04h open at the second core reset", double_kinds[kind], address);
+    wait_marker_paid();
+
+    setup_begun = 1'b0;
+    fork
+      begin
+        @(posedge pclk);
+        wait_ns(first_delay);
+        @(posedge clk);
+        wait_ns(phase * clk_period_ns);
+        rst_n = 1'b0;
+        first_fall = $realtime;
+        wait_ns(first_width);
+        rst_n = 1'b1;
+        first_rise = $realtime;
+        wait (setup_begun);
+        if (setup_edge + offset < first_rise + 1.0) offset = first_rise + 1.0 - setup_edge;
+        wait_ns(setup_edge + offset - $realtime);
+        rst_n = 1'b0;
+        second_fall = $realtime;
+        wait_ns((pulse_edges + 0.5) * clk_period_ns);
+        rst_n = 1'b1;
+        if (pclk_rise_time > second_fall) request_edge = pclk_rise_time;
+        else begin
+          @(posedge pclk);
+          request_edge = $realtime;
+        end
+      end
+      begin
+        wait (!rst_n);
+        if (filler) begin
+          apb_transfer(1'b0, filler_address, 32'h0, filler_data, filler_error, aborted, waits);
+          setup_edge = $realtime - APB_DRIVE_NS;
+          if (lead % 2) begin
+            @(posedge pclk);
+            setup_edge = $realtime;
+            #(APB_DRIVE_NS);
+          end
+        end else begin
+          repeat (lead) @(posedge pclk);
+          setup_edge = $realtime;
+          #(APB_DRIVE_NS);
+        end
+        apb_free    = $realtime;
+        setup_begun = 1'b1;
+        apb_transfer(kind != 2, address, value, rdata, error, aborted, waits);
+      end
+    join
+
+    spacing     = second_fall - first_fall;
+    request_lag = request_edge - second_fall;
+    strict      = request_lag >= EARLIEST_TAKE_NS;
+    if (spacing < double_spacing_least) double_spacing_least = spacing;
+    if (spacing > double_spacing_most) double_spacing_most = spacing;
+    if (aborted) fail("window access ended by an APB reset");
+
+    // the handshake of the second reset completes before the results are read
+    repeat (8) @(posedge pclk);
+    wait_status(CORE_RESET, 32'h0, 40, "CORE_RESET=0 after two core resets");
+    wait_stopped(40);
+    wait_marker_paid();
+
+    if (filler) begin
+      if (filler_error && filler_data !== 32'h0)
+        fail($sformatf("window read after the first core reset ended with PSLVERR and PRDATA 0x%08h", filler_data));
+      if (!filler_error)
+        fail($sformatf("window read at 0x%04h made after the first core reset fell ended without PSLVERR", filler_address));
+    end
+    if (error && rdata !== 32'h0) fail($sformatf("%s ended with PSLVERR and PRDATA 0x%08h", what, rdata));
+    if (strict && !error)
+      fail($sformatf("%s ended without PSLVERR, its request made %0.2f ns after the fall of rst_n", what, request_lag));
+
+    case (kind)
+      0: judge_row(3, row, value, error, strict, what, is_new);
+      1: begin
+        // slot old or new, read through a word-7 write to a spare row
+        logic [31:0] data;
+        logic [31:0] old_value;
+        int          spare;
+        old_value = staging_shadow[slot];
+        spare     = 200 + round % 16;
+        window_write(window_address(3, spare, 7), pattern(400 + round, 7));
+        apb_read(window_address(3, spare, slot), 1'b0, data);
+        is_new = data === value;
+        if (data !== old_value && !is_new)
+          fail($sformatf("%s: slot %0d reads 0x%08h, neither its old 0x%08h nor the new 0x%08h",
+                         what, slot, data, old_value, value));
+        if (!error && !is_new) fail($sformatf("%s ended without PSLVERR and without effect", what));
+        if (strict && is_new) fail($sformatf("%s was performed after the core reset", what));
+        staging_shadow[slot] = data;
+        window_shadow[(3 * 256 + spare) * 8 + slot] = data;
+        row_check(3, spare);
+      end
+      default: begin
+        is_new = !error;
+        if (!error && rdata !== window_shadow[address[15:2]])
+          fail($sformatf("%s returned 0x%08h, expected 0x%08h", what, rdata, window_shadow[address[15:2]]));
+      end
+    endcase
+    double_outcomes[kind][{error, is_new}]++;
+    $display("%s: two core resets %0.1f ns apart, the second %0.1f ns into the setup of a %s (request %0.1f ns after it, %0d edges low)%s: %s, %s",
+             run_name, spacing, offset, double_kinds[kind], request_lag, pulse_edges, filler ? ", after a read" : "",
+             error ? "PSLVERR" : "OKAY", is_new ? "effect" : "no effect");
+  endtask
+
+  task automatic double_core_resets();
+    for (int r = 100; r < 108; r++) row_write(3, r, 500 + r);
+    for (int round = 0; round < DOUBLE_RESET_ROUNDS; round++) double_reset_round(round);
+    for (int r = 100; r < 108; r++) row_check(3, r);
+    for (int k = 0; k < 3; k++)
+      $display("%s: %s open at the second of two core resets: %0d OKAY with effect, %0d PSLVERR without, %0d PSLVERR with",
+               run_name, double_kinds[k], double_outcomes[k][1], double_outcomes[k][2], double_outcomes[k][3]);
+    $display("%s: %0d double core resets %0.1f to %0.1f ns apart", run_name, DOUBLE_RESET_ROUNDS,
+             double_spacing_least, double_spacing_most);
   endtask
 
   // =========================================================================
@@ -2297,6 +2661,16 @@ module nbc_tb;
       "apb_reset":        run_apb_reset();
       "apb":              run_apb();
       "short_core_reset": run_short_core_reset();
+      "staged_row": begin
+        start_run();
+        staged_row_across_reset();
+        finish_run();
+      end
+      "double_core_reset": begin
+        start_run();
+        double_core_resets();
+        finish_run();
+      end
       "slice":            run_slice();
       default:            fail($sformatf("unknown test '%s'", test));
     endcase
