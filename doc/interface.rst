@@ -235,8 +235,10 @@ included). STOPPED reads 0 while the core is in reset. Beats held in the
 register slice (section 2.3), a header among them, do not clear STOPPED, and
 they are handed to the front end in order once ENABLE is set again.
 STOPPED follows the core within three ``pclk`` cycles.
-CORE_RESET reads 1 from the moment the APB side sees the core's reset flag
-until the flag is cleared (section 5.2).
+CORE_RESET shows the core's reset flag (section 5.2). It reads 1 within
+6 ``pclk`` cycles after ``rst_n`` falls, stays 1 while the core is in
+reset, and reads 0 again within 10 ``pclk`` cycles after ``rst_n`` rises
+while the APB logic is out of reset.
 
 4.4 Window
 ----------
@@ -263,10 +265,11 @@ any window access refused for CORE_RESET         PSLVERR, no effect, PRDATA 0 (s
 
 The SRAMs have no write mask, so a row is always written whole. To load a
 row, write its words 0 to 6 in any order and word 7 last. The staging
-register keeps its slots between rows and is cleared by a core reset, so a
-row written after a core reset with some of words 0 to 6 left out gets 0 in
-those words. Only a stopped engine reads the banks, so a window access never
-meets an engine access.
+register keeps its slots between rows and through both resets, so a row
+written with some of words 0 to 6 left out gets what those slots last held.
+After power-up the slots hold no defined value until they are written. Only
+a stopped engine reads the banks, so a window access never meets an engine
+access.
 
 5. Resets
 =========
@@ -285,9 +288,16 @@ section 5.2 also follows the power-up reset.
 --------------------
 
 A core reset drops the chunk in progress, the beats held in the register
-slice and every base not yet sent, and clears the staging register. A window write that ends with PSLVERR because of
-a core reset must therefore be repeated from word 0 of its row. The weights and parameters in the SRAMs are
-kept, and so is CTRL. The outcome is listed in the following table.
+slice and every base not yet sent. The weights and parameters in the SRAMs
+are kept, and so are CTRL and the staging register. A window write that ends
+with PSLVERR because of a core reset is repeated by itself, because the
+slots written before it are kept.
+
+Each core reset sets the core's reset flag, which STATUS.CORE_RESET shows.
+The flag is cleared only by an acknowledge that the APB side gives after it
+has seen the flag of this reset and ended any open window access, and the
+core takes no window request while the flag is set. The outcome is listed in
+the following table.
 
 ============================================  ==================================================================
 Case                                          Outcome

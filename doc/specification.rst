@@ -389,18 +389,24 @@ acknowledge crosses back (qualified crossings). Status bits cross through
 Each domain has a reset synchronizer (``nbc_reset_sync``): two flops that
 assert asynchronously and release synchronously, followed by two plain flops.
 The output of the plain flops is the domain's fully synchronous reset, and
-every functional flop and every handshake output uses it. No reset edge
+every control flop and every handshake output uses it. No reset edge
 reaches the data input of a flop without synchronization, so an SRAM write
 enable can never be half-reset. ASAP7 has no scan flop with an asynchronous
 reset, which is a second reason for synchronous resets.
 
 A reset of one domain alone must not lose, invent or falsely complete a
-transfer. The core keeps a flag that is set by its reset and is cleared only
-after the APB side has seen it through a synchronizer, has ended any
-outstanding window access with PSLVERR and has returned an acknowledge. Until
-then the core takes no request, so a request level left over from before the
+transfer. The core keeps a flag that is set by its reset. Once out of reset
+the core waits until the APB side's acknowledge is low, raises a reset
+request, and clears the flag on the acknowledge that follows. The APB side
+acknowledges while it sees both the flag and the reset request through
+synchronizers and has no window request up, having ended any outstanding
+window access with PSLVERR. An acknowledge left high from an earlier reset
+therefore never clears the flag of a later one. Until the flag is cleared
+the core takes no request, so a request level left over from before the
 reset is never taken as new. An APB reset clears the request level, and the
-core drops its acknowledge when it sees that.
+core drops its acknowledge when it sees that. The staging register of the
+window has no reset, so neither reset changes it, and a window write that
+meets the core's first edge in reset is not performed.
 
 8.3 Test
 --------

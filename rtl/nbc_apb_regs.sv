@@ -71,6 +71,7 @@ module nbc_apb_regs #(
   logic [2:0]  hold_word;
   logic [31:0] hold_wdata;
   logic        reset_seen;
+  logic        reset_request_seen;
   logic        ack_seen;
   logic        flag_seen;
   logic        stopped_seen;
@@ -83,6 +84,7 @@ module nbc_apb_regs #(
   logic        abandoned;
   logic        ack;
   logic        core_reset_flag;
+  logic        reset_request;
   logic        response_error;
   logic [31:0] response_rdata;
   logic        stopped;
@@ -213,12 +215,14 @@ module nbc_apb_regs #(
     end
   end
 
-  // The core reset flag is answered once no request is up
+  // The core's reset request is answered while its flag is seen and no
+  // request is up. The answer is low while the core's request is low, so
+  // each core reset gets an answer of its own.
   always_ff @(posedge pclk) begin
     if (prst) begin
       reset_seen <= 1'b0;
     end else begin
-      reset_seen <= flag_seen & ~request;
+      reset_seen <= reset_request_seen & flag_seen & ~request;
     end
   end
 
@@ -254,6 +258,12 @@ module nbc_apb_regs #(
     .clk (pclk),
     .d   (core_reset_flag),
     .q   (flag_seen)
+  );
+
+  nbc_sync u_reset_request_sync (
+    .clk (pclk),
+    .d   (reset_request),
+    .q   (reset_request_seen)
   );
 
   nbc_sync u_stopped_sync (
@@ -310,13 +320,20 @@ module nbc_apb_regs #(
     end
   end
 
-  // Set by every core reset; cleared once the APB side has answered it and
-  // no request level is left
+  // Reset handshake: the request rises only once the answer to an earlier
+  // reset is seen low, so an answer left high from before this reset never
+  // clears the flag
   always_ff @(posedge clk) begin
     if (rst) begin
+      reset_request   <= 1'b0;
       core_reset_flag <= 1'b1;
-    end else if (reset_seen_core & ~request_core) begin
-      core_reset_flag <= 1'b0;
+    end else begin
+      if (~reset_seen_core) begin
+        reset_request <= 1'b1;
+      end
+      if (reset_request & reset_seen_core & ~request_core) begin
+        core_reset_flag <= 1'b0;
+      end
     end
   end
 

@@ -154,14 +154,11 @@ module nbc_weight_store (
     assign window_target[b] = (win_bank == 3'(b));
   end
 
+  // Kept through resets. A write met by the core reset is not performed.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      staging <= '0;
-    end else begin
-      for (int w = 0; w < 8; w++) begin
-        if (win_valid && win_write && win_word == 3'(w)) begin
-          staging[w] <= win_wdata;
-        end
+    for (int w = 0; w < 8; w++) begin
+      if (!rst && win_valid && win_write && win_word == 3'(w)) begin
+        staging[w] <= win_wdata;
       end
     end
   end
