@@ -29,8 +29,8 @@ module nbc_tb;
   localparam logic [31:0] STOPPED         = 32'h1;
   localparam logic [31:0] CORE_RESET      = 32'h2;
   localparam logic [32:0] MARKER_BEAT     = {1'b1, 32'h2000_0000};
-  localparam int          CORE_RESET_SET_BOUND   = 99;
-  localparam int          CORE_RESET_CLEAR_BOUND = 99;
+  localparam int          CORE_RESET_SET_BOUND   = 6;
+  localparam int          CORE_RESET_CLEAR_BOUND = 10;
 
   typedef logic [83:0] input_beat_t;   // {2'b00, tlast, tuser[16:0], tdata[63:0]}
   typedef logic [32:0] output_beat_t;  // {tlast, tdata[31:0]}
@@ -2284,6 +2284,7 @@ module nbc_tb;
       row_check(2, row + 2);
     end
     staged_row_across_reset();
+    core_reset_latencies();
     double_core_resets();
     finish_run();
   endtask
@@ -2403,6 +2404,24 @@ module nbc_tb;
       wait_marker_paid();
       $display("%s: words 0 to 6 of bank 1 row %0d, a %0d-edge core reset, word 7: row as written",
                run_name, row, edges[k]);
+    end
+  endtask
+
+  // Pulses of 0 to 3 clk edges and of 4 and 12 pclk cycles at random
+  // phases, for the latency figures alone
+  localparam int LATENCY_PULSES = 24;
+
+  task automatic core_reset_latencies();
+    real width;
+    real phase;
+    int  edges;
+    for (int k = 0; k < LATENCY_PULSES; k++) begin
+      phase = 0.05 + real'(next_random(test_rng) % 901) / 1000.0;
+      edges = k % 6;
+      if (edges < 4) width = (edges + (1.0 - phase) / 2.0) * clk_period_ns;
+      else width = (edges == 4 ? 4.0 : 12.0) * pclk_period_ns + real'(next_random(test_rng) % 9001) / 1000.0;
+      measured_core_reset(width, phase);
+      wait_marker_paid();
     end
   endtask
 
@@ -2664,6 +2683,7 @@ module nbc_tb;
       "staged_row": begin
         start_run();
         staged_row_across_reset();
+        core_reset_latencies();
         finish_run();
       end
       "double_core_reset": begin
