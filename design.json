@@ -62,9 +62,9 @@
       "+test=short +pclk_ns=2.5 +load_pclk=clk",
       "+test=framing +pclk_ns=2.5 +load_pclk=clk",
       "+test=backpressure +pclk_ns=2.5 +load_pclk=clk",
-      "+test=core_reset +pclk_ns=2.5 +load_pclk=clk",
-      "+test=apb_reset +pclk_ns=2.5 +load_pclk=clk",
-      "+test=apb +pclk_ns=2.5 +load_pclk=clk",
+      "+test=core_reset +pclk_ns=10 +load_pclk=clk",
+      "+test=apb_reset +pclk_ns=10 +load_pclk=clk",
+      "+test=apb +pclk_ns=10 +load_pclk=clk",
       "+test=short_core_reset",
       "+test=slice +pclk_ns=2.5 +load_pclk=clk"
     ]

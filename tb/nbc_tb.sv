@@ -1898,6 +1898,10 @@ module nbc_tb;
       join
       apb_master_held = 1'b0;
 
+      // At 10 ns a late pulse can fall after the access has ended, so the
+      // next access waits until the APB logic has left reset.
+      while (pclk_edges - fall_edge < edges + 6) @(posedge pclk);
+
       // edge of the fall on which the master saw PREADY, 0 before the fall
       seen = (apb_free - APB_DRIVE_NS < fall) ? 0 : apb_end_edge - fall_edge;
       if (seen >= 4 && seen <= edges + 5)
