@@ -506,19 +506,24 @@ power-corners:
 #------------------------------------------------------------------------------
 # Four-state check of the control outputs after reset
 #------------------------------------------------------------------------------
-# The check passes on the RTL and fails on a copy with a register left
+# The check passes on the RTL with the resets released together, the core's
+# first and the APB side's first, and fails on a copy with a register left
 # without its reset
-XCHECK_RUN = $(SIM) $(SIM_ARGS) $(RTL_FILES) $(SRAM_MODELS) $(RTL_CELLS) tb/nbc_xcheck_tb.sv $(SIM_TOP) nbc_xcheck_tb
+XCHECK_RUN    = $(SIM) $(SIM_ARGS) $(RTL_FILES) $(SRAM_MODELS) $(RTL_CELLS) tb/nbc_xcheck_tb.sv $(SIM_TOP) nbc_xcheck_tb
+XCHECK_DIR   ?= build/xcheck
+XCHECK_ORDERS = together core_first apb_first
 
 xcheck:
-	@mkdir -p build/xcheck
-	@$(XCHECK_RUN) > build/xcheck/run.log 2>&1 || { tail -20 build/xcheck/run.log; exit 1; }
-	@grep "XCHECK PASS" build/xcheck/run.log
-	@rm -rf build/xcheck/fault && mkdir -p build/xcheck/fault && cp -r rtl tb build/xcheck/fault/
-	@cd build/xcheck/fault && patch -p1 -s < $(CURDIR)/tests/faults/xcheck_count_unreset.patch
-	@cd build/xcheck/fault && ! $(XCHECK_RUN) > run.log 2>&1
-	@grep "XCHECK FAIL" build/xcheck/fault/run.log
-	@echo "xcheck: passed, and failed on the planted fault"
+	@mkdir -p $(XCHECK_DIR)
+	@status=0; for order in $(XCHECK_ORDERS); do \
+	  $(XCHECK_RUN) +order=$$order > $(XCHECK_DIR)/run_$$order.log 2>&1 && grep "XCHECK PASS" $(XCHECK_DIR)/run_$$order.log \
+	    || { tail -20 $(XCHECK_DIR)/run_$$order.log; status=1; }; \
+	done; exit $$status
+	@rm -rf $(XCHECK_DIR)/fault && mkdir -p $(XCHECK_DIR)/fault && cp -r rtl tb $(XCHECK_DIR)/fault/
+	@cd $(XCHECK_DIR)/fault && patch -p1 -s < $(CURDIR)/tests/faults/xcheck_count_unreset.patch
+	@cd $(XCHECK_DIR)/fault && ! $(XCHECK_RUN) > run.log 2>&1
+	@grep "XCHECK FAIL" $(XCHECK_DIR)/fault/run.log
+	@echo "xcheck: passed in every reset order, and failed on the planted fault"
 
 #------------------------------------------------------------------------------
 # Testbench rules on planted faults

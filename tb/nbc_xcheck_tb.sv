@@ -33,7 +33,11 @@ module nbc_xcheck_tb;
   logic [15:0] scan_in;
   logic [15:0] scan_out;
 
+  localparam int STATUS_READS = 20;
+
   int          unknown_count = 0;
+  string       order;
+  logic [31:0] status;
 
   // ---------------------------------------------------------------------------
   // Clocks
@@ -93,11 +97,35 @@ module nbc_xcheck_tb;
     scan_mode     = 1'b0;
     scan_in       = '0;
 
-    // Both resets held for ten core and three APB cycles
-    repeat (10) @(posedge clk);
-    repeat (3) @(posedge pclk);
-    rst_n   = 1'b1;
-    presetn = 1'b1;
+    // Reset order from +order: both together after ten core and three APB
+    // cycles, the core first (after ten core cycles, the APB reset held for
+    // 20 APB cycles), or the APB side first (after three APB cycles, the
+    // core reset held for 20 APB cycles)
+    if (!$value$plusargs("order=%s", order)) order = "together";
+    case (order)
+      "together": begin
+        repeat (10) @(posedge clk);
+        repeat (3) @(posedge pclk);
+        rst_n   = 1'b1;
+        presetn = 1'b1;
+      end
+      "core_first": begin
+        repeat (10) @(posedge clk);
+        rst_n = 1'b1;
+        repeat (20) @(posedge pclk);
+        presetn = 1'b1;
+      end
+      "apb_first": begin
+        repeat (3) @(posedge pclk);
+        presetn = 1'b1;
+        repeat (17) @(posedge pclk);
+        rst_n = 1'b1;
+      end
+      default: begin
+        $error("XCHECK FAIL: unknown +order=%s", order);
+        $finish;
+      end
+    endcase
 
     // Every cycle after the reset has taken effect
     repeat (12) @(posedge clk);
@@ -106,28 +134,42 @@ module nbc_xcheck_tb;
       check_outputs($sformatf("at %0t ns", $realtime));
     end
 
-    // One status read over APB
-    @(posedge pclk);
-    apb_psel  = 1'b1;
-    apb_paddr = 16'hc004;
-    @(posedge pclk);
-    apb_penable = 1'b1;
-    for (int cycle = 0; cycle < 20; cycle++) begin
-      @(negedge pclk);
-      if (apb_pready !== 1'b0) break;
+    // STATUS reads over APB, each with known PRDATA, until CORE_RESET is 0
+    for (int read = 0; read < STATUS_READS; read++) begin
+      @(posedge pclk);
+      apb_psel    = 1'b1;
+      apb_penable = 1'b0;
+      apb_paddr   = 16'hc004;
+      @(posedge pclk);
+      apb_penable = 1'b1;
+      for (int cycle = 0; cycle < 20; cycle++) begin
+        @(negedge pclk);
+        if (apb_pready !== 1'b0) break;
+      end
+      check_outputs($sformatf("in STATUS read %0d", read));
+      if (apb_pready !== 1'b1) begin
+        $display("XCHECK no PREADY for STATUS read %0d", read);
+        unknown_count++;
+      end
+      if ($isunknown(apb_prdata)) begin
+        $display("XCHECK unknown PRDATA 0x%08h in STATUS read %0d", apb_prdata, read);
+        unknown_count++;
+      end
+      status = apb_prdata;
+      @(posedge pclk);
+      apb_psel    = 1'b0;
+      apb_penable = 1'b0;
+      if (status[1] === 1'b0 || unknown_count != 0) break;
     end
-    check_outputs("in the STATUS read");
-    if (apb_pready !== 1'b1) begin
-      $display("XCHECK no PREADY for the STATUS read");
+    if (status[1] !== 1'b0) begin
+      $display("XCHECK STATUS reads 0x%08h after %0d reads, CORE_RESET not 0", status, STATUS_READS);
       unknown_count++;
     end
-    apb_psel    = 1'b0;
-    apb_penable = 1'b0;
 
     if (unknown_count == 0) begin
-      $display("XCHECK PASS");
+      $display("XCHECK PASS %s", order);
     end else begin
-      $error("XCHECK FAIL: %0d unknown control outputs after reset", unknown_count);
+      $error("XCHECK FAIL %s: %0d unknown or stuck control outputs after reset", order, unknown_count);
     end
     $finish;
   end
