@@ -74,8 +74,8 @@ reason = "APB reset, asserted asynchronously and released through two stages"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_apb_regs.ack", "u_apb_regs.core_reset_flag", "u_apb_regs.ctrl_enable", "u_apb_regs.request", "u_apb_regs.reset_seen", "u_apb_regs.stopped"]
-reason = "window request and acknowledge levels, core reset flag and its acknowledge, CTRL.ENABLE and STOPPED"
+from   = ["u_apb_regs.ack", "u_apb_regs.core_reset_flag", "u_apb_regs.ctrl_enable", "u_apb_regs.request", "u_apb_regs.reset_request", "u_apb_regs.reset_seen", "u_apb_regs.stopped"]
+reason = "window request and acknowledge levels, core reset flag, its reset request and acknowledge, CTRL.ENABLE and STOPPED"
 
 [[crossing]]
 scheme = "qualified"
