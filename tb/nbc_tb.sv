@@ -2287,6 +2287,7 @@ module nbc_tb;
       row_write(2, row + 2, 80 + k);
       row_check(2, row + 2);
     end
+    enabled_core_resets();
     staged_row_across_reset();
     core_reset_latencies();
     double_core_resets();
@@ -2312,11 +2313,11 @@ module nbc_tb;
                core_reset_measured, core_reset_set_most, core_reset_clear_most, CORE_RESET_SET_BOUND, CORE_RESET_CLEAR_BOUND);
   endfunction
 
-  // Core reset pulse of width_ns that falls phase of a clk period after an
-  // edge, with STATUS read back to back from before the fall until CORE_RESET
-  // has read 1 and then 0 three times. The handshake of every earlier reset
-  // must be complete.
-  task automatic measured_core_reset(input real width_ns, input real phase);
+  // Core reset pulse of width_ns that falls phase of a clk period after the
+  // first clk edge lead_ns past the third pclk edge, with STATUS read back to
+  // back from before the fall until CORE_RESET has read 1 and then 0 three
+  // times. The handshake of every earlier reset must be complete.
+  task automatic measured_core_reset(input real width_ns, input real phase, input real lead_ns);
     int fall_edge;
     int rise_edge;
     int set_edges;
@@ -2330,6 +2331,7 @@ module nbc_tb;
     fork
       begin
         repeat (3) @(posedge pclk);
+        wait_ns(lead_ns);
         @(posedge clk);
         wait_ns(phase * clk_period_ns);
         rst_n = 1'b0;
@@ -2402,7 +2404,7 @@ module nbc_tb;
     foreach (edges[k]) begin
       row = 11 + k;
       for (int w = 0; w < 7; w++) window_write(window_address(1, row, w), pattern(90 + k, w));
-      measured_core_reset((edges[k] + (1.0 - phases[k]) / 2.0) * clk_period_ns, phases[k]);
+      measured_core_reset((edges[k] + (1.0 - phases[k]) / 2.0) * clk_period_ns, phases[k], 0.0);
       window_write(window_address(1, row, 7), pattern(90 + k, 7));
       row_check(1, row);
       wait_marker_paid();
@@ -2424,9 +2426,43 @@ module nbc_tb;
       edges = k % 6;
       if (edges < 4) width = (edges + (1.0 - phase) / 2.0) * clk_period_ns;
       else width = (edges == 4 ? 4.0 : 12.0) * pclk_period_ns + real'(next_random(test_rng) % 9001) / 1000.0;
-      measured_core_reset(width, phase);
+      measured_core_reset(width, phase, 0.0);
       wait_marker_paid();
     end
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Core resets with ENABLE at 1
+  // -------------------------------------------------------------------------
+
+  // Pulses of 0 to 3 clk edges with ENABLE at 1, STOPPED read 0 throughout.
+  // STATUS is read once every two pclk cycles, so a one-cycle STOPPED pulse
+  // of the core shows only when a pclk edge of the right parity falls in it.
+  // The fall is therefore swept over 24 ns from the third pclk edge of the
+  // reads, in steps of about half a clk period, and moved back by one clk
+  // period for each edge of the pulse so that every width sweeps the same
+  // span of the core's release.
+  localparam int  ENABLED_PULSES = 48;
+  localparam real ENABLED_STEP   = 0.5;
+
+  task automatic enabled_core_resets();
+    real phase;
+    real lead;
+    int  edges;
+
+    set_enable(1'b1);
+    while (!enable_high_settled()) @(posedge pclk);
+    for (int k = 0; k < ENABLED_PULSES; k++) begin
+      edges = k % 4;
+      phase = 0.05 + real'((k * 37) % 90) / 100.0;
+      lead  = k * ENABLED_STEP + (3 - edges) * clk_period_ns;
+      measured_core_reset((edges + (1.0 - phase) / 2.0) * clk_period_ns, phase, lead);
+      wait_marker_paid();
+    end
+    set_enable(1'b0);
+    wait_stopped(200);
+    $display("%s: %0d core resets of 0 to 3 clk edges with ENABLE at 1, STOPPED 0 throughout",
+             run_name, ENABLED_PULSES);
   endtask
 
   // -------------------------------------------------------------------------
