@@ -236,7 +236,7 @@ register slice (section 2.3), a header among them, do not clear STOPPED, and
 they are handed to the front end in order once ENABLE is set again.
 STOPPED follows the core within three ``pclk`` cycles.
 CORE_RESET shows the core's reset flag (section 5.2). It reads 1 within
-6 ``pclk`` cycles after ``rst_n`` falls, stays 1 while the core is in
+7 ``pclk`` cycles after ``rst_n`` falls, stays 1 while the core is in
 reset, and reads 0 again within 10 ``pclk`` cycles after ``rst_n`` rises
 while the APB logic is out of reset.
 

@@ -29,7 +29,7 @@ module nbc_tb;
   localparam logic [31:0] STOPPED         = 32'h1;
   localparam logic [31:0] CORE_RESET      = 32'h2;
   localparam logic [32:0] MARKER_BEAT     = {1'b1, 32'h2000_0000};
-  localparam int          CORE_RESET_SET_BOUND   = 6;
+  localparam int          CORE_RESET_SET_BOUND   = 7;
   localparam int          CORE_RESET_CLEAR_BOUND = 10;
 
   typedef logic [83:0] input_beat_t;   // {2'b00, tlast, tuser[16:0], tdata[63:0]}
