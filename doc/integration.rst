@@ -408,6 +408,17 @@ Release            Read of 0xC008          Quality
 A receiver that turns quality into a probability uses the calibration of
 the value it reads; 1.4.1 and 1.5 share theirs.
 
+The window keeps its staging register through both resets, and the core
+reset's flag (STATUS.CORE_RESET) is cleared only by an acknowledge that the
+APB side gives to the current reset (Nemours-BC interface specification,
+sections 4.3, 4.4 and 5.2). A driver that loads rows repeats a window write
+that ended with PSLVERR after a core reset by itself, without the row's
+earlier words, and finds CORE_RESET at 1 within 7 ``pclk`` cycles of the
+fall of ``rst_n``. Releases 1.4 and 1.4.1, and release 1.5's earlier
+layout of commit 436d498, which this one replaces with the same ID, clear
+the staging register at a core reset, so a driver for them repeats such a
+row from word 0.
+
 10.2 Clocks, power and spares
 -----------------------------
 
