@@ -379,12 +379,12 @@ flip-flop; the spares left free, by island, are in ECO 1's report.
 Release 1.5 takes ECO 1's function into the RTL and is laid out anew from
 it. For the chip's top level it replaces release 1.4 and 1.4.1 in place:
 the outline, pins and pin order are release 1.4's, which the sign-off's
-``frozen`` check held against release 1.4's final DEF in record-12 (ports,
+``frozen`` check held against release 1.4's final DEF in record-13 (ports,
 pins, pin order and outline, 4 of 4), and the top changes nothing at the
 pins. Every view is new and must be taken from release 1.5's build, since
 the cells, wires and timing arcs inside the block changed; ``make
-check-views`` found every one of the 231 ports of the models within 1.80
-ps of the routed layout in record-12.
+check-views`` found every one of the 231 ports of the models within 1.44
+ps of the routed layout in record-13.
 
 10.1 ID register and quality
 ----------------------------
@@ -422,16 +422,16 @@ row from word 0.
 10.2 Clocks, power and spares
 -----------------------------
 
-In record-12 ``clk`` reaches the registers at a mean of 342.0 ps at SS and
-210.0 ps at FF, with a skew of 24.4 and 23.1 ps; ``pclk`` at 210.8 and
-129.2 ps, 62.5 ps later at SS than in record-11 (release 1.5's tree builder
-made the ``pclk`` tree 7 levels deep, against 4; the APB ports' budgets of
-4.5 ns take it with the sign-off's ``slack`` and ``clocks`` checks
-passing). Against record-5's figures in section 3 (release 1.3) the mean
-``clk`` latency at SS is 3.6 ps lower; a top that balances its clock against the
-block takes these figures or the arrival files of the views. Power at TT
-on the workload is 52.75 mW (clock 4.82 mW, SRAM macros 39.02 mW), and the
-worst static drop 0.63% on VDD. The block carries 55 islands of spare
-cells of section 9.3's mix on the same grid (56 in release 1.4), every kind within 20.6 um of
-every placed cell; all are free, with their inputs tied low. A later
-metal-only change uses them with ``make eco`` (``eco/README.rst``).
+In record-13 ``clk`` reaches the registers at a mean of 342.0 ps at SS and
+213.7 ps at FF, with a skew of 20.8 and 20.5 ps; ``pclk`` at 175.3 and
+108.2 ps, with 22.2 and 12.3 ps (the layout of 436d498, record-12, gave
+``pclk`` 210.8 ps at SS; the APB ports' budgets of 4.5 ns take either with
+the sign-off's ``slack`` and ``clocks`` checks passing). A top that
+balances its clock against the block takes these figures or the arrival
+files of the views. Power at TT on the workload is 52.82 mW (clock 4.90
+mW, SRAM macros 39.02 mW), and the worst static drop 1.37% on VDD, at a
+clock branch driver beside the clock feeder of ``u_act_store.u_cbuf1_lo``
+at (121.1, 105.0) um, within the block's 3%. The block carries 55 islands
+of spare cells of section 9.3's mix on the same grid (56 in release 1.4),
+every kind within 20.5 um of every placed cell; all are free, with their
+inputs tied low. A later metal-only change uses them with ``make eco`` (``eco/README.rst``).

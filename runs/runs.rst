@@ -55,6 +55,10 @@ r15l            f0bdf9f  GDS, power           \-        \-     \-       0       
 r15m            f0bdf9f  slack, electrical    +21.8     0      +12.2    0         0          \-
 record-12       204af83  whole sign-off       +21.8     0      +12.2    0         0          7,887
 release-10      436d498  whole sign-off       +21.8     0      +12.2    0         0          7,887
+check-13        a1f8ced  slack, electrical    +36.0     0      +13.0    \-        \-         \-
+record-13a      5ab944c  sign-off, stopped    \-        \-     \-       \-        \-         \-
+record-13       dd30651  whole sign-off       +36.0     0      +13.0    0         0          7,922
+release-11      e86a062  whole sign-off       +36.0     0      +13.0    0         0          7,922
 ==============  =======  ===================  ========  =====  =======  ========  =========  ==========
 
 place-1 ran on the RTL before commit fcb561d; its WNS comes from the flow's
@@ -242,6 +246,31 @@ passed and failed on its planted fault. It replaces release-9 (66bbe91,
 skew bound 40 ps) as release 1.5's release run.
 CI on a clean clone of c1bc6c6 with ``env -i`` and PATH alone, an empty
 HOME and ``SIGNOFF_J=4``: 12 passed, 0 failed in 19 min 43 s.
+
+check-13 is the mended core reset handshake (the RTL of commit a1f8ced)
+laid out from synthesis in the working tree, with ``signoff --only
+slack,electrical,power``: power 52.82 mW at TT, the three checks passed,
+and its final DEF is identical to record-13's.
+record-13a, ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of
+5ab944c, failed the ``crossings`` check on the core's new reset request,
+which the configuration did not list, and was stopped after 16 minutes.
+record-13 is the same target on a clean checkout of dd30651 (70 minutes):
+SIGNOFF PASS with 29 checks passed, ``frozen`` among them, and every
+project check passed and failed on its planted fault; placed cells
+50,115, static drop 1.37% (``closure.rst``, section 9.7). Its final DEF
+has sha256 25922316....
+release-11 is ``make signoff SIGNOFF_ARGS=--release`` on a clean checkout
+of e86a062 (tag ``v1.5``, 59 minutes for the whole target): SIGNOFF PASS
+with 30 checks passed, ``record`` and ``frozen`` among them, on a final DEF
+identical to record-13's, and every project check passed and failed on its
+planted fault. It replaces release-10 (436d498) as release 1.5's release
+run. Beside it, ``make tell-apart`` gave the outcomes of the README, and
+``make equiv-silicon`` ended NOT-EQUIVALENT at ``apb_pready``, the mended
+core reset handling against ECO 1's netlist.
+CI on a clean clone of dd30651 with ``env -i`` and PATH alone, an empty
+HOME and ``SIGNOFF_J=4``, beside record-13: 12 passed, 0 failed in 19 min
+15 s; the function check gave 96.7% and 90% of mutants and the bench 25.6
+s.
 
 2. Records
 ==========
