@@ -265,8 +265,8 @@ with 30 checks passed, ``record`` and ``frozen`` among them, on a final DEF
 identical to record-13's, and every project check passed and failed on its
 planted fault. It replaces release-10 (436d498) as release 1.5's release
 run. Beside it, ``make tell-apart`` gave the outcomes of the README, and
-``make equiv-silicon`` ended NOT-EQUIVALENT at ``apb_pready``, the mended
-core reset handling against ECO 1's netlist.
+``make equiv-silicon`` found the RTL unequal to ECO 1's netlist, first at
+``apb_pready``, by the mended core reset handling.
 CI on a clean clone of dd30651 with ``env -i`` and PATH alone, an empty
 HOME and ``SIGNOFF_J=4``, beside record-13: 12 passed, 0 failed in 19 min
 15 s; the function check gave 96.7% and 90% of mutants and the bench 25.6
